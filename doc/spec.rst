@@ -1,0 +1,397 @@
+Craton-LDE specification
+========================
+
+Craton-LDE finds lane lines in a luma region of up to 1024 x 384 pixels.
+The top level ``lde_top`` filters every pixel with a small fused INT8
+network and turns each pixel whose lane probability passes a threshold into
+a vote (x, y). Four identical voting partitions ``lde_vote`` accumulate the
+votes in a Hough space of 32 angle bins by 256 rho bins, 8 angle bins each.
+After the frame they read out their counts, keep local maxima and merge them
+into one sorted stream, and the top sends the 16 strongest lines east.
+
+Ports, transfer rules and registers are in Craton-LDE interface. This
+document gives the function behind them, the schedules, the resets and the
+sizes. The reference model in ``model/`` implements the arithmetic and the
+candidate rules below bit for bit.
+
+Clocks
+------
+
+=========  ========  ===========================================================
+Clock      Period    Use
+=========  ========  ===========================================================
+``clk``    8.47 ns   Core: pixel path, convolution, partitions, registers, MBIST
+``aclk``   16.94 ns  AXI4-Lite slave only
+``tck``    50 ns     TAP only, asynchronous to the others
+=========  ========  ===========================================================
+
+``aclk`` is divided from ``clk`` by the chip's clock controller, so every
+rising ``aclk`` edge follows a rising ``clk`` edge, 0 to 0.6 ns later at the
+ports. The two are timed together as synchronous clocks. A transfer from
+the AXI slave into the core is a held level: the slave toggles a request
+flag and holds the address, data and strobes with it; the core compares the
+flag with its own copy and acts once on the change, then toggles an
+acknowledge flag back. A strobe is therefore taken exactly once, whichever
+``clk`` cycle of the two in an ``aclk`` cycle sees it.
+
+TAP requests cross to ``clk`` through two-stage synchronizers as a four-phase
+request and acknowledge. The MBIST status crosses back as data held stable
+while a synchronized toggle announces it.
+
+Resets
+------
+
+Each clock has its own reset input. ``rst_n`` and ``aresetn`` pass through a
+two-stage synchronizer in their own domain whose flops sample the reset
+input, so the synchronized reset both asserts and releases on a clock edge.
+The synchronized reset drives the asynchronous clear of its domain's flops.
+Because assertion is timed too, no register that feeds the other domain
+changes between clock edges, and a write crossing from AXI to the core is
+never half taken. ``test_mode`` selects the reset input ports directly, so
+scan controls every reset.
+
+The registers that carry a write from the AXI slave into the core (the
+request flag, address, data and strobes) are cleared by the core reset, not
+by ``aresetn``. The partitions receive the core reset from the top's
+synchronizer as an ordinary timed input and register it at their pins.
+
+``trst_n`` clears the TAP asynchronously, as IEEE 1149.1 expects.
+
+==========  =====================  ==========================================
+Reset       Minimum length         What it clears
+==========  =====================  ==========================================
+``rst_n``   4 ``clk`` cycles,      Every core register: configuration (staged
+            with ``clk`` running   and active), status and counters, the
+                                   frame in progress, votes and records in
+                                   flight, the MBIST controller, the four
+                                   partitions, and the AXI-to-core write
+                                   carriers. SRAM contents are not cleared
+                                   by the reset itself but by the sweep that
+                                   follows it.
+``aresetn`` 4 ``aclk`` cycles,     The AXI slave's handshake and response
+            with ``aclk`` running  state and ``axil_irq``. No core register.
+``trst_n``  50 ns; ``tck`` may     The TAP state machine, instruction and
+            be stopped             data registers, and a TAP request in flight
+==========  =====================  ==========================================
+
+Four cycles cover the two synchronizer stages, the partitions' pin register
+and one edge of margin.
+
+After ``rst_n`` rises the core leaves reset on the second ``clk`` edge. The
+partitions then sweep their banks to zero through port B, 512 cycles with all
+banks at once, with ``vin_ready`` low. ``pix_ready`` rises no later than 540
+``clk`` cycles after ``rst_n`` rises, and the engine then discards beats until
+one with ``pix_sof``. AXI transfers are accepted again from the first
+``aclk`` edge at which both synchronized resets are released.
+
+Resets alone:
+
+* ``rst_n`` alone in mid-frame: the frame is lost with its records, the banks
+  are swept, and the next frame that starts with ``pix_sof`` gives correct
+  records. An AXI transaction in flight completes with OKAY; its write is
+  lost if the core had not taken it. A TAP MBIST request in flight is taken
+  at most once after the release.
+* ``aresetn`` alone: a transaction in flight ends without a response. Its
+  write has either been taken whole by the core or not at all. Frames, the
+  registers and the TAP carry on.
+* ``trst_n`` alone: the TAP returns to Test-Logic-Reset with IDCODE
+  selected. A request already crossing may or may not be taken; it is never
+  taken twice. Frames and registers carry on.
+
+Frame flow
+----------
+
+The frame controller in the top has these states:
+
+=============  ===============================================================
+State          Action
+=============  ===============================================================
+Sweep          After reset or MBIST, until the partitions' sweep ends
+Wait           Accepts beats; discards those without ``pix_sof``
+Stream         Accepts the frame's beats and checks the markers
+Flush          Runs one row of padding through the convolution, ``pix_ready``
+               low, then sends the end-of-frame token
+Drain          Waits for the token to leave ``u_vote_3``, for ``vote_idle``
+               from every partition and for an empty record FIFO
+Readout        Raises ``rd_start``, feeds ``u_vote_0`` the zero stream and
+               collects 16 records from ``u_vote_3``
+=============  ===============================================================
+
+An MBIST request is taken in Wait, so a request during a frame waits for the
+end of its readout. ``pix_sof`` is accepted in Wait only when no MBIST run is
+pending; the configuration load (see the interface's configuration commit)
+happens in the cycle that accepts it.
+
+A marker error in Stream aborts the frame: the engine stops the convolution
+at once, skips the flush row, sends the end-of-frame token, and runs the
+readout with the records dropped by the top, which clears the banks. The
+record FIFO is not touched, so records of an earlier frame still leave.
+
+Pixel path
+----------
+
+Line buffer and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line buffer is one ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Word x/2 holds
+the two pixels of rows y-1 and y-2 at columns x and x+1. Each beat reads its
+word through port A and writes the shifted word through port B, so the 3x3
+window needs no other storage. The read data is registered at the macro
+pins, since the macro's clock-to-output is 6.6 to 6.9 ns at the slow corner.
+
+Every input pixel gets one output, centred on it. Pixels outside the frame
+read as luma 0, so the lanes see -128 there. After the last ``pix_eol`` the
+engine runs one flush row of padding, which produces the outputs of the last
+row.
+
+Convolution
+~~~~~~~~~~~
+
+With L(x, y) the luma and a(x, y) = L(x, y) - 128 for pixels inside the
+frame and -128 outside, the output for pixel (x, y) is:
+
+.. code-block:: text
+
+   acc_c = BIAS1_c + sum over ky, kx of W1[9c + 3ky + kx] * a(x + kx - 1, y + ky - 1)
+   h_c   = min(max(acc_c, 0) >> shift1, 127)            for c = 0 .. 3
+   z     = BIAS2 + sum over c of W2[c] * h_c
+   p     = min(max(z, 0) >> shift2, 255)
+
+``acc_c`` and ``z`` are 24-bit two's complement sums that wrap; with
+biases below 2^22 in magnitude they never do. The shifts are logical on the
+non-negative value. The weights and biases are signed. Because the zero
+point 128 is folded into the biases, software sets
+``BIAS1_c = b_c + 128 * sum of W1 over channel c`` for an original bias
+b_c.
+
+A pixel votes when p > ``THRESHOLD``. The vote is (x, y) of the output pixel.
+Votes leave in raster order of the outputs.
+
+``LANES`` multiply-accumulate lanes (parameter of ``lde_top``, 8 to 14, set
+to 10) carry the 40 products of a pixel, 36 for the convolution and 4 for the
+reduction, in ceil(40 / ``LANES``) cycles, which is 4 at 10 lanes. The
+reduction of pixel n runs beside the convolution of pixel n+1. Each lane is
+an 8 x 8 signed multiplier and an accumulator in two pipeline stages. The
+engine takes one beat of two pixels every 2 ceil(40 / ``LANES``) cycles.
+
+Example. A black frame (luma 0 everywhere) with all nine channel-0 weights
+equal to 1, b_0 = 0 and ``shift1`` = 0 gives ``BIAS1_0`` = 1152 and
+acc_0 = 1152 - 9 x 128 = 0 at every pixel, the borders included, because the
+padding is luma 0 as well.
+
+Voting partitions
+-----------------
+
+Vote stream
+~~~~~~~~~~~
+
+The vote stream enters ``u_vote_0`` on its west edge and passes east through
+every partition to the top, which counts the votes. The end-of-frame token
+follows the last vote. Partition p owns global angle bins 8p to 8p + 7 and
+learns p from ``part_index``.
+
+Rho
+~~~
+For a vote (x, y) and the partition's local angle l (global a = 8p + l) with
+``ANGLE_a`` = (cos C, sin S):
+
+.. code-block:: text
+
+   r0 = x * C + y * S                         exact, signed
+   r1 = (r0 >>> 14) + RHO_OFFSET              arithmetic shift, rounds down
+   r2 = (r1 * RHO_SCALE) >>> 8                RHO_SCALE unsigned
+
+The vote counts in bin (a, r2) when 0 <= r2 <= 255. Otherwise it is dropped
+for that angle and the partition's out-of-range counter adds one; up to four
+can be added in one cycle. The multiply-add has three pipeline stages.
+
+Banks
+~~~~~
+
+Bank k (0 to 3) of a partition is one ``RM_IHPSG13_2P_512x16_c2_bm_bist`` and
+holds local angles 2k and 2k+1 at address {l[0], r2[7:0]}. A vote updates
+local angles 0, 2, 4 and 6 in one cycle and 1, 3, 5 and 7 in the next, so a
+partition takes one vote every two cycles. Counts saturate at 65,535.
+
+Port A reads and port B writes, so each bank performs one
+read-modify-write every cycle. A read at edge r is registered at the macro
+pins at r+1 and the incremented count is written at r+2. The loop from the
+read register through the hazard compare and the increment to the port B
+inputs takes one cycle. The writes at edges r and r+1 to the same address
+are forwarded into the increment, the newest first, so back-to-back votes
+into one bin never stall and never lose a count. The macro has no conflict
+handling: a port A read that meets a port B write to the same address at the
+same edge is suppressed (its data comes from the forward path), and an
+assertion in the SRAM wrapper checks that the two never meet.
+
+Readout
+~~~~~~~
+
+The top raises ``rd_start`` when the token has left ``u_vote_3``, every
+``vote_idle`` is high and the record FIFO is empty. The readout is a fixed
+schedule of 512 read cycles, the same in every partition. In read cycle j
+all four banks read address {j[0], j[8:1]}, so rho bin r = j / 2 arrives in
+two cycles: local angles 0, 2, 4 and 6, then 1, 3, 5 and 7. Each word is
+cleared through port B one cycle after its read. While reading, each
+partition sends its angle-0 counts west on ``wcol_out_*`` and its angle-7
+counts east on ``ecol_out_*``, one per rho bin, in lockstep with its
+neighbours.
+
+The readout order is rho first, then global angle: (a', r') is read before
+(a, r) when r' < r, or r' = r and a' < a. A count c at (a, r) is a candidate
+when:
+
+* c >= max(``CAND_MIN``, 1);
+* c is strictly greater than every neighbour read before it; and
+* c is at least equal to every neighbour read after it,
+
+where the neighbours are the other bins (a', r') with |a' - a| <= 1 and
+|r' - r| <= 1. Bins outside 0 to 255 in rho or 0 to 31 in angle count as 0.
+Angle 31 and angle 0 are not neighbours, so the programmed angle table
+should not span a full half-turn. The window crosses partition edges
+through the column exchange.
+
+Two candidates are never neighbours: the later one would have to be greater
+than the earlier one and the earlier one at least equal to it. In two
+adjacent rho bins of one partition (8 angles by 2) at most four bins are
+pairwise not neighbours, so at most four candidates come out of any four
+consecutive read cycles. The candidates pass through an 8-entry FIFO into a
+sorted 16-entry list that inserts one candidate per cycle; with at most four
+arrivals in any four cycles and one insertion per cycle the FIFO never holds
+more than four, and an assertion checks that it never overflows. The list
+keeps the 16 largest keys {count, angle, rho}, which are unique.
+
+Merge
+~~~~~
+
+Every candidate stream is exactly 16 records in descending key order, padded
+with zero records. A partition merges the 16 records from its west neighbour
+with its own list and sends the 16 largest east. Output record i needs only
+west records 0 to i, so it leaves within three cycles of west record i. A
+16-entry buffer takes every west record up to ``cin_last``, so ``cin_ready``
+never falls during a merge. The top feeds ``u_vote_0`` 16 zero records
+right after ``rd_start``.
+
+Line output
+~~~~~~~~~~~
+
+The 16 records from ``u_vote_3`` enter a 16-entry FIFO and leave on
+``line_*`` with ``line_last`` on the 16th. ``STATUS.FRAME_DONE`` is set when
+the 16th leaves. The records of an aborted frame are dropped before the FIFO.
+
+Memory BIST
+-----------
+
+``lde_mbist_ctrl`` in the top runs, through every macro's BIST port and on
+all 17 macros at once:
+
+1. March C- through port A: up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+   down(r1, w0); up(r0). 10 x 512 commands.
+2. Checkerboard through port A: write, read, write inverse, read inverse,
+   addresses up. 4 x 512 commands.
+3. The same two algorithms through port B.
+
+That is 14,336 commands, one per cycle. ``bist_en`` rises one cycle before
+the first command and falls one cycle after the last, so each macro sees a
+cycle with every memory enable low on both sides of a change of
+``BIST_EN``. The commands go out on the ``bist_*`` bus, registered once in the
+top beside each partition. Each macro's ``lde_mbist_if`` drives the macro's
+BIST pins, registers the read data at the pins, compares it with the
+background and keeps a sticky fail bit. The 32-bit line buffer uses the
+backgrounds ``0x5555_5555`` and ``0xAAAA_AAAA``.
+
+A request from ``MBIST_CTRL`` or the TAP is accepted unless a run is pending
+or running. Accepting it clears ``done`` and ``fail`` at once and sets
+``pending``. The run starts when the frame controller is in Wait. ``done``
+is raised after the result of the last read has come back from the farthest
+macro; the partitions then sweep their banks, and frames start after the
+sweep. A run takes about 14,400 cycles plus the 512-cycle sweep.
+
+The MBIST multiport interference case, a port A read beside a port B write,
+is outside both algorithms and is not tested.
+
+Throughput
+----------
+
+At 10 lanes the engine takes one beat every 8 cycles, 4,000 cycles per 1000
+pixels while streaming. A 1024 x 12 frame therefore streams in 49,152
+cycles. The flush row adds 4,096 cycles and the readout about 600, which are
+reported apart from the streaming figure. The limit is 4,100 cycles per 1000
+pixels from the first to the last accepted beat.
+
+Each partition takes one vote every two cycles, twice the highest vote rate
+of one per pixel.
+
+Floorplan and sizes
+-------------------
+
+The partition holds four 402.6 x 219.8 um banks, 354,000 um2 of macros,
+and about 290,000 um2 of standard cells at the estimated 14,500 cells. At
+the starting utilization of 52% the core is about 1,240,000 um2, which at
+1.6:1 gives about 1.41 x 0.88 mm. Two banks sit along the north edge with
+their pins facing south and two along the south edge, mirrored, with their
+pins facing north, which leaves a band of about 440 um between them for the
+logic. Each bank's read-modify-write logic sits at its pin edge. Vote input
+and rho lie at the west end of the band, readout, sort and merge at the east
+end. Stream pins are on Metal3 on the west and east edges at the same
+heights in every partition. Control, BIST, scan and clock pins are on the
+north edge, clear of the macros.
+
+The top is about 6.7 x 1.0 mm with the four partitions in a row west to
+east and channels of at most 30 um. The west zone holds the pixel input, the
+line buffer with its pins facing the convolution, the convolution and the
+vote generator next to ``u_vote_0``'s west pins. The AXI4-Lite slave,
+registers, TAP and MBIST controller sit in the north part of the west zone,
+under their pins. A strip along the north edge carries ``cfg_*`` and
+``bist_*`` east with a register stage above each partition. The line output
+lies next to ``u_vote_3`` in the east zone.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5; their grid is Metal1 rails
+with Metal5 and TopMetal1 straps, and the TopMetal1 straps are the
+partition's supply pins. Metal5 straps cross the banks' Metal4 supply pins.
+The top routes signals up to TopMetal1 and uses TopMetal2 for power only:
+straps north to south over each partition's TopMetal1 pins, and a VDD and a
+VSS bus along each of the north and south edges, joined under each other by
+short TopMetal1 jumpers. Five VDD and five VSS taps on TopMetal2 feed the
+grid, each rail alternating between the north and south edges at five
+evenly spaced positions (VDD north, south, north, south, north; VSS the
+opposite). TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
+side by side for more than 50 um.
+
+The drop limit is 2% per rail at 1.25 times the worst workload, which is
+1.6% at the workload itself, shared as 0.6% for ``lde_vote`` from its
+TopMetal1 pins and 1.0% for ``lde_top`` from the taps. The worst workload is
+the larger of the virus frame (1024 x 12 checkerboard, every pixel votes)
+and MBIST on all macros; both are bench runs at both levels.
+
+Timing budget
+-------------
+
+===========================================  ==================================
+Path                                         Budget at the slow corner
+===========================================  ==================================
+SRAM read data to its register               Clock-to-output 6.4 to 6.9 ns,
+                                             about 1.0 ns left after derate,
+                                             uncertainty and setup; the
+                                             register sits at the pins
+SRAM inputs, hold                            0.75 to 0.85 ns of macro hold,
+                                             met with delay cells
+Bank loop                                    One cycle from the read register
+                                             to port B
+Rho multiply-add                             Three stages
+MAC lane                                     Two stages
+Partition port to register                   Registered at the pins on both
+                                             sides of every boundary
+``cfg_*`` and ``bist_*`` across the die      One register stage above each
+                                             partition
+===========================================  ==================================
+
+Port budgets at the top are 3.8 ns each way for ``pix_*``, 4.2 ns for
+``line_*``, 7.6 ns for ``axil_*`` against ``aclk``, 20 ns for ``tap_*``
+against ``tck``, and 4.2 ns for any other port in ``func`` and ``mbist``. In
+``shift`` every port has 20 ns each way. The pixel and record budgets are
+the same in both directions, which assumes that the neighbours' capture
+budgets match their launch budgets.

@@ -131,8 +131,8 @@ line. ``width`` and ``height`` are the active values of ``FRAME_SIZE``.
 
 ``pix_ready`` is low while ``rst_n`` or its synchronizer holds the core in
 reset, during the clear sweep after reset and after MBIST, while the engine
-runs the flush row, while the partitions read out, while an MBIST run is
-pending or running, and while the partitions read out, from the readout
+runs the flush row, while an MBIST run is pending or running, and while the
+partitions read out, from the readout
 start until all 16 merged records of the frame have reached the record FIFO.
 Outside a frame the engine accepts and discards every beat that lacks
 ``pix_sof``.

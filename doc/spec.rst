@@ -201,7 +201,11 @@ For a vote (x, y) and the partition's local angle l (global a = 8p + l) with
    r1 = (r0 >>> 14) + RHO_OFFSET              arithmetic shift, rounds down
    r2 = (r1 * RHO_SCALE) >>> 8                RHO_SCALE unsigned
 
-The vote counts in bin (a, r2) when 0 <= r2 <= 255. Otherwise it is dropped
+Every step is exact: r0 needs 27 bits, r1 17 bits and the product with
+``RHO_SCALE`` 25 bits, and narrower sums would alias out-of-range values into
+the bins. ``RHO_SCALE`` reaches at most 255/256 bins per pixel, which suits
+every frame of 256 pixels or more across. The vote counts in bin (a, r2)
+when 0 <= r2 <= 255. Otherwise it is dropped
 for that angle and the partition's out-of-range counter adds one; up to four
 can be added in one cycle. The multiply-add has three pipeline stages.
 
@@ -252,13 +256,18 @@ should not span a full half-turn. The window crosses partition edges
 through the column exchange.
 
 Two candidates are never neighbours: the later one would have to be greater
-than the earlier one and the earlier one at least equal to it. In two
-adjacent rho bins of one partition (8 angles by 2) at most four bins are
-pairwise not neighbours, so at most four candidates come out of any four
-consecutive read cycles. The candidates pass through an 8-entry FIFO into a
-sorted 16-entry list that inserts one candidate per cycle; with at most four
-arrivals in any four cycles and one insertion per cycle the FIFO never holds
-more than four, and an assertion checks that it never overflows. The list
+than the earlier one and the earlier one at least equal to it. In one rho
+bin of a partition (8 angles) at most four bins are pairwise not neighbours,
+and the same holds for two adjacent rho bins (8 angles by 2). Note that the
+rule is applied in the order above (rho, then global angle), not in the
+physical order in which the banks deliver even and odd angles. The
+decisions for rho bin r need the counts of bin r + 1, so they are released
+together, once per two read cycles, into an 8-entry FIFO ahead of a sorted
+16-entry list that inserts one candidate per cycle. With a_r candidates
+released for bin r, a_r + a_(r+1) <= 4 and two insertions per bin, the FIFO
+holds at most max(0, q - 2) + a_r <= 4 entries after a release that finds q
+entries, since q > 2 only when the previous bin released at least q - 2. An
+assertion checks that the FIFO never overflows. The list
 keeps the 16 largest keys {count, angle, rho}, which are unique.
 
 Merge

@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reading only, with
+concrete cases worked through it. Each row below is a case that broke the
+plan, its severity, the fix now in the Craton-LDE specification (or the
+reason for none) and the test or run that covers it. Top bench runs are
+named ``top:NAME`` (``+test=NAME`` of ``lde_top_tb``) and partition bench runs
+``vote:NAME`` (``lde_vote_tb``). Rows R1 to R6 come from the second review.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Banks were cleared only by a readout, so after MBIST a frame reported
+       pattern bins near 43,690, and after power-up or a mid-frame ``rst_n``
+       the old counts remained.
+     - high
+     - Clear sweep of every bank through port B after each ``rst_n`` release
+       and each MBIST run, with ``vin_ready`` low (specification, Resets and
+       Memory BIST).
+     - ``top:mbist`` (frame after MBIST), ``top:resets`` (``rst_n`` at row
+       200, then a frame), gate-level runs from random SRAM contents,
+       ``vote:mbist``
+   * - DR2
+     - Suppression stopped at partition edges, so a line near angle 7/8 gave
+       two candidates, and a plateau 12, 12, 12 gave three.
+     - high
+     - Lockstep readout from one ``rd_start``, angle-0 and angle-7 columns
+       exchanged, strict comparison with earlier neighbours and at-least with
+       later ones, unique key {count, angle, rho}. The 31/0 wrap is not
+       compared.
+     - ``top:lines`` (a line at each boundary angle), ``vote:ties``,
+       ``top:virus`` against the model
+   * - DR3
+     - The last row's outputs need a padding row that no beat brings.
+     - high
+     - One flush row after the last ``pix_eol`` with ``pix_ready`` low, then
+       the end-of-frame token.
+     - ``top:lines`` (line in the last row and column)
+   * - DR4
+     - Identical partitions could not know their angle offset.
+     - high
+     - ``part_index[1:0]`` tied off in the top.
+     - ``top:lines``, ``vote:cfg`` with several ``part_index`` values
+   * - DR5
+     - Up to four candidates per rho column against one insertion a cycle.
+     - high
+     - Candidates are never neighbours, so at most four arrive in four read
+       cycles; an 8-entry FIFO with an overflow assertion.
+     - ``vote:ties`` (four candidates at local angles 0, 2, 4, 6), FIFO
+       assertion in every run
+   * - DR6
+     - Readout could start with the last vote still in the rho and bank
+       stages.
+     - medium
+     - The token follows the votes through rho and banks; ``vote_idle``
+       rises only after it; the top waits for every ``vote_idle``.
+     - ``top:stalls`` (frames back to back), ``vote:forward``
+   * - DR7
+     - Registered valid and ready on both sides lost or repeated a beat.
+     - high
+     - Full-throughput skid buffers at every boundary.
+     - ``top:stalls``, ``vote:stream``, ``vote:merge``
+   * - DR8
+     - A west record behind 15 larger local ones could not leave within
+       three cycles.
+     - medium
+     - The budget is per stream position; a 16-entry west buffer takes every
+       west record up to ``cin_last``.
+     - ``vote:merge`` (all-local-wins and all-west-wins, two in a row)
+   * - DR9
+     - MBIST could start in mid-frame with enables high next to a change of
+       ``BIST_EN``, and done came before the farthest fail bit.
+     - medium
+     - Start only in Wait, idle cycle on each side of ``bist_en``, done after
+       the deepest return, sweep after.
+     - ``top:mbist`` (request during a frame), ``vote:mbist``
+   * - DR10
+     - ``aresetn`` during a write half-updated a core register.
+     - medium
+     - The AXI-to-core write carriers are cleared by the core reset only.
+     - ``top:resets`` (``aresetn`` in each cycle of a write, then read-back)
+   * - DR11
+     - A synchronizer on ``trst_n`` made the TAP miss its first two edges.
+     - medium
+     - ``trst_n`` clears the TAP directly.
+     - ``top:tap`` (Shift-IR from the first edge after release)
+   * - DR12
+     - Inner bus taps and outer straps crossed the outer bus on one layer.
+     - medium
+     - TopMetal1 jumpers under the other bus with TopVia2 arrays.
+     - Top-level grid and LVS checks, TopMetal2 spacing script, drop map
+       (not yet run)
+   * - DR13
+     - ``aclk`` arrives after ``clk`` by the divider's delay, which broke
+       hold once integrated.
+     - medium
+     - Source latency window of 0 to 0.6 ns on ``aclk`` in every SDC,
+       stated in the integration notes.
+     - Setup and hold in every mode at both corners (not yet run at
+       sign-off)
+   * - DR14
+     - Unsigned luma in a signed lane read 200 as -56.
+     - medium
+     - Luma - 128 into the lanes, the zero point folded into the biases,
+       ReLU output clamped to 0..127, strict threshold.
+     - Model tests on 0, 127, 128, 255; ``top:lines``
+   * - DR15
+     - Forwarding was never reached at one vote per four cycles, and a
+       same-address read and write relied on undefined macro behaviour.
+     - medium
+     - Writes at edges r and r+1 forwarded; colliding port A read
+       suppressed with a wrapper assertion; partition bench at one vote a
+       cycle.
+     - ``vote:forward``, wrapper assertion in every run
+   * - DR16
+     - An ``aclk`` strobe seen in two ``clk`` cycles acted twice.
+     - low
+     - Held-level toggle handshake: the core acts once per change.
+     - ``top:axil`` (write-one-to-clear while the event repeats)
+   * - DR17
+     - Flush and readout put the virus figure near 4,380 cycles per 1000
+       pixels.
+     - low
+     - ``cycles_per_kpixel`` counts from the first to the last accepted
+       beat; flush and readout reported apart.
+     - ``top:virus``
+   * - DR18
+     - When mid-frame register writes take effect was undefined.
+     - low
+     - Frame registers are staged and load at the next accepted ``pix_sof``
+       after a commit (see R6).
+     - ``top:axil``
+   * - DR19
+     - Saturation cannot be reached from the top's pins, and the
+       out-of-range counter may need four increments a cycle.
+     - low
+     - The partition bench saturates a bin; the counter adds up to four.
+     - ``vote:saturate``, ``vote:cfg``
+   * - DR20
+     - March C- and the checkerboard never apply a port A read beside a
+       port B write.
+     - low
+     - None: the requirements name those two algorithms. Listed as an
+       untested fault class in the specification.
+     - None
+   * - DR21
+     - The plan's SRAM read figures were too low, and the macros need
+       0.75 to 0.85 ns of input hold at the slow corner.
+     - low
+     - Figures corrected, read registers at the pins, delay cells on
+       register-to-SRAM paths.
+     - Slow-corner setup and fast-corner hold at every macro pin (not yet
+       run at sign-off)
+   * - DR22
+     - A readout could overwrite records still waiting under a long
+       ``line_ready`` stall.
+     - medium
+     - Readout starts only with an empty record FIFO.
+     - ``top:stalls`` (``line_ready`` low across three frames)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``aresetn`` falling just before the ``aclk`` edge that loads a write
+       could load the strobe with stale address bits, and a ``rst_n``
+       assertion changed core status seen by the AXI state machine between
+       clock edges.
+     - high
+     - Both reset synchronizers sample their reset input, so assertion and
+       release happen on a clock edge; write carriers are cleared by the
+       core reset only.
+     - ``top:resets`` (``aresetn`` in each cycle of a write, ``rst_n`` in
+       mid-transfer); recovery and removal timing at sign-off
+   * - R2
+     - A truncated frame left its votes in the banks, and recovery after a
+       mid-frame ``rst_n`` was undefined.
+     - high
+     - A marker error aborts the frame: token sent, readout with records
+       dropped, ``FRAME_ERR`` set, the early ``pix_sof`` beat held for the
+       next frame; outside a frame beats without ``pix_sof`` are discarded.
+     - ``top:abort``, ``top:resets``
+   * - R3
+     - The partition's drop was judged on the virus frame only, while MBIST
+       toggles all 16 data bits of every access.
+     - medium
+     - The partition bench has an MBIST run on all four banks, and the
+       partition's power and drop are to be run on both workloads with the
+       larger held to 0.6%.
+     - ``vote:mbist``; power and drop on both workloads (not yet run)
+   * - R4
+     - Zero padding could mean lane value 0, which gives a false line along
+       every border.
+     - high
+     - Padding is luma 0, which is -128 at the lane input.
+     - Model test on a black frame; ``top:lines`` (black frame, no border
+       votes)
+   * - R5
+     - A deferred MBIST start could be read as an immediate pass from the
+       previous run.
+     - medium
+     - Accepting a request clears ``done`` and ``fail`` and sets
+       ``pending``; the TAP's status carries a ``stale`` bit until the core
+       has acknowledged its request.
+     - ``top:mbist`` (request during a frame, poll at once)
+   * - R6
+     - Shadow registers could load half of an angle-table update at a frame
+       start.
+     - medium
+     - ``CTRL.COMMIT``: the staged set loads whole at the next accepted
+       ``pix_sof`` after it is set, with ``cfg_load`` to the partitions in
+       the same cycle.
+     - ``top:axil`` (table rewritten during a frame, commit), ``vote:cfg``

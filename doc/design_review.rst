@@ -119,9 +119,11 @@ First review
      - Forwarding was never reached at one vote per four cycles, and a
        same-address read and write relied on undefined macro behaviour.
      - medium
-     - Writes at edges r and r+1 forwarded; colliding port A read
-       suppressed with a wrapper assertion; partition bench at one vote a
-       cycle.
+     - The write at edge r is forwarded. The write at r+1 comes from the
+       other angle of the bank and never meets the same address, which an
+       assertion checks, so it has no forward path. A colliding port A read
+       is suppressed, with a wrapper assertion; the partition bench offers
+       one vote a cycle.
      - ``vote:forward``, wrapper assertion in every run
    * - DR16
      - An ``aclk`` strobe seen in two ``clk`` cycles acted twice.

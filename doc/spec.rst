@@ -221,9 +221,12 @@ Port A reads and port B writes, so each bank performs one
 read-modify-write every cycle. A read at edge r is registered at the macro
 pins at r+1 and the incremented count is written at r+2. The loop from the
 read register through the hazard compare and the increment to the port B
-inputs takes one cycle. The writes at edges r and r+1 to the same address
-are forwarded into the increment, the newest first, so back-to-back votes
-into one bin never stall and never lose a count. The macro has no conflict
+inputs takes one cycle. A write at edge r to the same address is forwarded
+into the increment, so back-to-back votes into one bin never stall and never
+lose a count. A write at edge r+1 comes from the operation one cycle
+earlier, which always uses the bank's other angle (even and odd angles
+alternate), so it never meets the same address; an assertion in the bank
+checks this, and no forward path is built for it. The macro has no conflict
 handling: a port A read that meets a port B write to the same address at the
 same edge is suppressed (its data comes from the forward path), and an
 assertion in the SRAM wrapper checks that the two never meet.

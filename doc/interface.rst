@@ -362,7 +362,9 @@ Partition ports (``lde_vote``)
 
 Every port is registered inside the partition. Streams use skid buffers at
 both edges, so ready is registered on both sides without losing or
-repeating a beat.
+repeating a beat. Latencies below count clock edges: when an input is
+sampled at the partition's pins at edge E0, "N cycles later" means that the
+result is driven on the outputs from edge EN on.
 
 =========================  ====  ====  =======================================
 Port                       Dir   Edge  Description
@@ -441,9 +443,10 @@ from partition 0.
 Vote stream
 ~~~~~~~~~~~
 
-A vote that enters on ``vin_*`` leaves on ``vout_*`` at most three cycles
+A vote that enters on ``vin_*`` is driven on ``vout_*`` at most three cycles
 after it was accepted, unless ``vout_ready`` stalls it. The partition also
-keeps it for its own banks, and accepts a beat only when it can do both.
+keeps it for its own banks; a beat waits in the west skid buffer until both
+the east side and the local queue can take it.
 Votes leave in the order in which they came. ``vin_eof`` beats pass in
 order like votes. The partition can take one vote every two cycles
 indefinitely; faster input is stalled through ``vin_ready``.
@@ -456,7 +459,8 @@ Readout and column exchange
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rd_start`` high for one cycle starts the fixed readout schedule of the
-specification. The top raises it on all four partitions in the same cycle,
+specification. Every column has been sent and the partition's own list is
+complete no later than 600 cycles after ``rd_start``. The top raises it on all four partitions in the same cycle,
 so neighbours run in lockstep. The column a partition sends on
 ``wcol_out_*`` and ``ecol_out_*`` in a given cycle belongs to the same rho
 bin as the columns it receives on ``wcol_in_*`` and ``ecol_in_*`` in that
@@ -496,5 +500,5 @@ background for address a is:
 
 A failing read sets the bank's ``bist_fail`` bit, which stays set until the
 next rising edge of ``bist_en``. The result of a read reaches ``bist_fail``
-at most four cycles after the command is at the pins. When ``bist_en``
+at most four cycles after the command is sampled at the pins. When ``bist_en``
 falls, the partition sweeps its banks to zero.

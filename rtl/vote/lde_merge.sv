@@ -74,7 +74,7 @@ module lde_merge (
   end
 
   // Sixteen records per stream, the last with cin_last
-  assert property (@(posedge clk) !(take && (write_index == 4'd15) && !cin_last));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take && (write_index == 4'd15) && !cin_last));
 
   // Stream state
   always_ff @(posedge clk or negedge rst_n) begin

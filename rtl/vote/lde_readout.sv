@@ -319,7 +319,7 @@ module lde_readout (
     assign entry_data[entry]  = ranked[distance[1:0]];
   end
 
-  assert property (@(posedge clk) (chosen[8:2] & chosen[7:1]) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (chosen[8:2] & chosen[7:1]) == '0);
 
   assign pop = (fifo_level != '0);
 
@@ -358,7 +358,7 @@ module lde_readout (
   end
 
   // The specification bounds arrivals to four in four read cycles
-  assert property (@(posedge clk) (5'(fifo_level) + 5'(push_count)) <= 5'd8);
+  assert property (@(posedge clk) disable iff (!rst_n) (5'(fifo_level) + 5'(push_count)) <= 5'd8);
 
   assign cand_valid  = pop;
   assign cand_record = fifo_entry[fifo_read];

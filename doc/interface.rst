@@ -144,9 +144,9 @@ A marker error aborts the frame. The errors are:
 * a beat that is the last of its line without ``pix_eol``.
 
 On an abort the engine stops accepting beats. A beat with ``pix_sof`` that
-caused the abort is not accepted; it stays on the port and starts the next
-frame once the engine is ready. Any other offending beat is accepted and
-discarded. The aborted frame's votes are cleared from the banks by a readout
+caused the abort completes its handshake into the input buffer and is held
+there; it starts the next frame once the engine is ready. Any other
+offending beat is accepted and discarded. The aborted frame's votes are cleared from the banks by a readout
 whose records are dropped, ``STATUS.FRAME_ERR`` is set, and no record leaves
 for that frame. The next frame that starts with ``pix_sof`` and completes
 gives correct records, as if the aborted frame had never been sent.

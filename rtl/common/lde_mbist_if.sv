@@ -4,6 +4,7 @@ module lde_mbist_if #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             bist_en,
   input  logic             bist_men,
   input  logic             bist_we,
@@ -78,7 +79,16 @@ module lde_mbist_if #(
   end
 
   // Write data feeds only the macro, so it has no reset
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  lde_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (bist_en && bist_men),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data <= background(bist_pattern, bist_addr[0]);
   end
 
@@ -110,8 +120,17 @@ module lde_mbist_if #(
     end
   end
 
-  // Read data registers at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read data registers at the macro pins, loaded only for a BIST read
+  logic dout_clk;
+
+  lde_clock_gate u_dout_gate (
+    .clk       (clk),
+    .enable    (read_macro),
+    .scan_en   (scan_en),
+    .gated_clk (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_dout_q <= '0;
       b_dout_q <= '0;

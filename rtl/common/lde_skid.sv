@@ -4,6 +4,7 @@ module lde_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -16,22 +17,37 @@ module lde_skid #(
   logic [WIDTH-1:0] skid_data;
   logic             in_take;
   logic             stall;
+  logic             out_load;
+  logic             skid_load;
+  logic             out_clk;
+  logic             skid_clk;
 
-  assign in_take = in_valid && in_ready;
-  assign stall   = out_valid && !out_ready;
+  assign in_take   = in_valid && in_ready;
+  assign stall     = out_valid && !out_ready;
+  assign out_load  = !stall && (skid_valid || in_take);
+  assign skid_load = stall && in_take;
 
   // Output stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
     end else if (!stall) begin
       out_valid <= skid_valid || in_take;
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (in_take) begin
-        out_data <= in_data;
-      end
+    end
+  end
+
+  lde_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
@@ -39,14 +55,27 @@ module lde_skid #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_data  <= '0;
     end else if (stall) begin
       if (in_take) begin
         skid_valid <= 1'b1;
-        skid_data  <= in_data;
       end
     end else begin
       skid_valid <= 1'b0;
+    end
+  end
+
+  lde_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= in_data;
     end
   end
 

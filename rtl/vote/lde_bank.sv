@@ -7,6 +7,7 @@
 module lde_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        vote_valid,
   input  logic [8:0]  vote_addr,
   input  logic        read_valid,
@@ -162,6 +163,7 @@ module lde_bank (
   ) u_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
     .bist_we      (bist_we),

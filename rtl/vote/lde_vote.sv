@@ -195,6 +195,7 @@ module lde_vote (
   ) u_vin_skid (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (vin_valid && vote_open),
     .in_ready  (west_in_ready),
     .in_data   ({vin_eof, vin_y, vin_x}),
@@ -212,6 +213,7 @@ module lde_vote (
   ) u_vout_skid (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (split),
     .in_ready  (east_in_ready),
     .in_data   (west_data),
@@ -225,6 +227,7 @@ module lde_vote (
   ) u_queue (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (split),
     .in_ready  (queue_in_ready),
     .in_data   (west_data),
@@ -303,6 +306,7 @@ module lde_vote (
     lde_bank u_bank (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .vote_valid   (vote_valid[bank]),
       .vote_addr    (vote_addr[bank]),
       .read_valid   (read_valid),
@@ -374,6 +378,7 @@ module lde_vote (
   ) u_cin_skid (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (cin_valid),
     .in_ready  (cin_ready),
     .in_data   ({cin_last, cin_data}),
@@ -405,6 +410,7 @@ module lde_vote (
   ) u_cout_skid (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (merge_valid),
     .in_ready  (merge_ready),
     .in_data   ({merge_last, merge_data}),

@@ -1,3 +1,6 @@
+rtl/common/lde_sync.sv
+rtl/common/lde_reset_sync.sv
+rtl/common/lde_sram_512x32.sv
 rtl/top/lde_mac_lane.sv
 rtl/top/lde_conv.sv
 rtl/top/lde_line_buf.sv

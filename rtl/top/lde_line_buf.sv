@@ -19,7 +19,7 @@ module lde_line_buf (
   input  logic        beat_line_end,
 
   input  logic        flush_start,
-  input  logic [9:0]  frame_beats,
+  input  logic [9:0]  last_beat,
   output logic        flush_busy,
 
   output logic        job_valid,
@@ -49,7 +49,7 @@ module lde_line_buf (
   logic       source_emit;
   logic       accept;
 
-  assign flush_line_end = {1'b0, flush_column} == frame_beats - 10'd1;
+  assign flush_line_end = {1'b0, flush_column} == last_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -13,8 +13,8 @@ module lde_pix_in (
 
   input  logic        wait_open,
   input  logic        stream_open,
-  input  logic [9:0]  frame_beats,
-  input  logic [8:0]  frame_height,
+  input  logic [9:0]  last_beat,
+  input  logic [8:0]  last_row,
 
   output logic        sof_accept,
   output logic        marker_error,
@@ -57,7 +57,7 @@ module lde_pix_in (
       port_done  <= 1'b0;
     end else if (port_take && pix_eol) begin
       port_lines <= port_lines + 9'd1;
-      port_done  <= port_lines == frame_height - 9'd1;
+      port_done  <= port_lines == last_row;
     end
   end
 
@@ -83,12 +83,12 @@ module lde_pix_in (
   logic [8:0] column;
   logic [8:0] row;
   logic       line_end;
-  logic       last_row;
+  logic       row_last;
   logic       forward;
   logic       position_clk;
 
-  assign line_end = {1'b0, column} == frame_beats - 10'd1;
-  assign last_row = row == frame_height - 9'd1;
+  assign line_end = {1'b0, column} == last_beat;
+  assign row_last = row == last_row;
 
   // In Wait the head is either discarded or, with pix_sof, is the first beat
   // of a frame. A pix_sof inside a frame stays at the head for the next one.
@@ -125,7 +125,7 @@ module lde_pix_in (
       end else begin
         beat_valid = 1'b1;
         head_ready = beat_ready;
-        frame_end  = beat_ready && line_end && last_row;
+        frame_end  = beat_ready && line_end && row_last;
       end
     end
   end

@@ -43,8 +43,9 @@ module lde_regs #(
   output logic         mbist_request,
   output logic         irq,
 
-  output logic [10:0]  frame_width,
-  output logic [8:0]   frame_height,
+  output logic [10:0]  last_column,
+  output logic [9:0]   last_beat,
+  output logic [8:0]   last_row,
   output logic [7:0]   threshold,
   output logic [4:0]   shift1,
   output logic [4:0]   shift2,
@@ -71,25 +72,25 @@ module lde_regs #(
     return (index == 0) ? 32'h0180_0400 : 32'h0000_0000;
   endfunction
 
-  logic [9:0]  word;
-  logic [4:0]  staged_index;
-  logic        staged_hit;
+  logic [9:0]  address_word;
+  logic [4:0]  address_staged_index;
+  logic        address_staged_hit;
   logic [31:0] byte_mask;
 
-  assign word      = request_addr;
-  assign byte_mask = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
+  assign address_word = request_addr;
+  assign byte_mask    = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
 
   always_comb begin
-    staged_hit   = 1'b1;
-    staged_index = '0;
-    if (word >= 10'd4 && word <= 10'd6) begin
-      staged_index = 5'(word - 10'd4);
-    end else if (word >= 10'd16 && word <= 10'd25) begin
-      staged_index = 5'(word - 10'd13);
-    end else if (word >= 10'd28 && word <= 10'd32) begin
-      staged_index = 5'(word - 10'd15);
+    address_staged_hit   = 1'b1;
+    address_staged_index = '0;
+    if (address_word >= 10'd4 && address_word <= 10'd6) begin
+      address_staged_index = 5'(address_word - 10'd4);
+    end else if (address_word >= 10'd16 && address_word <= 10'd25) begin
+      address_staged_index = 5'(address_word - 10'd13);
+    end else if (address_word >= 10'd28 && address_word <= 10'd32) begin
+      address_staged_index = 5'(address_word - 10'd15);
     end else begin
-      staged_hit = 1'b0;
+      address_staged_hit = 1'b0;
     end
   end
 
@@ -100,24 +101,63 @@ module lde_regs #(
   logic [1:0] part_index;
   logic [3:0] part_register;
 
+  logic       address_part_hit;
+  logic       address_part_all;
+  logic       address_part_writable;
+  logic [1:0] address_part_index;
+  logic [3:0] address_part_register;
+
   always_comb begin
-    part_hit      = 1'b1;
-    part_all      = 1'b0;
-    part_writable = 1'b1;
-    part_index    = '0;
-    part_register = '0;
-    if (word[9:5] == 5'b00010) begin
-      part_index    = word[4:3];
-      part_register = {1'b0, word[2:0]};
-    end else if (word >= 10'd7 && word <= 10'd9) begin
-      part_all      = 1'b1;
-      part_register = 4'(word - 10'd7 + 10'd8);
-    end else if (word >= 10'd48 && word <= 10'd51) begin
-      part_index    = word[1:0];
-      part_register = 4'd11;
-      part_writable = 1'b0;
+    address_part_hit      = 1'b1;
+    address_part_all      = 1'b0;
+    address_part_writable = 1'b1;
+    address_part_index    = '0;
+    address_part_register = '0;
+    if (address_word[9:5] == 5'b00010) begin
+      address_part_index    = address_word[4:3];
+      address_part_register = {1'b0, address_word[2:0]};
+    end else if (address_word >= 10'd7 && address_word <= 10'd9) begin
+      address_part_all      = 1'b1;
+      address_part_register = 4'(address_word - 10'd7 + 10'd8);
+    end else if (address_word >= 10'd48 && address_word <= 10'd51) begin
+      address_part_index    = address_word[1:0];
+      address_part_register = 4'd11;
+      address_part_writable = 1'b0;
     end else begin
-      part_hit = 1'b0;
+      address_part_hit = 1'b0;
+    end
+  end
+
+  // Decoded request
+  // The request flag and the address decode are registered together, so the
+  // core acts one cycle after the flag changes. The address path from aclk
+  // then ends at these flops instead of running through the read mux.
+  logic       request_flag;
+  logic [9:0] word;
+  logic       staged_hit;
+  logic [4:0] staged_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_flag  <= 1'b0;
+      word          <= '0;
+      staged_hit    <= 1'b0;
+      staged_index  <= '0;
+      part_hit      <= 1'b0;
+      part_all      <= 1'b0;
+      part_writable <= 1'b0;
+      part_index    <= '0;
+      part_register <= '0;
+    end else begin
+      request_flag  <= request_toggle;
+      word          <= address_word;
+      staged_hit    <= address_staged_hit;
+      staged_index  <= address_staged_index;
+      part_hit      <= address_part_hit;
+      part_all      <= address_part_all;
+      part_writable <= address_part_writable;
+      part_index    <= address_part_index;
+      part_register <= address_part_register;
     end
   end
 
@@ -138,7 +178,7 @@ module lde_regs #(
   logic [31:0] part_data;
   logic [31:0] local_data;
 
-  assign new_request = access == IDLE && request_toggle != ack_toggle;
+  assign new_request = access == IDLE && request_flag != ack_toggle;
   assign local_write = new_request && request_write && !part_hit;
   assign load_now    = sof_accept && commit;
 
@@ -166,7 +206,7 @@ module lde_regs #(
         IDLE: begin
           if (new_request) begin
             if (!part_hit || (request_write && !part_writable)) begin
-              ack_toggle <= request_toggle;
+              ack_toggle <= request_flag;
             end else if (request_write && request_wstrb == 4'hF) begin
               access <= PART_WRITE;
             end else begin
@@ -189,14 +229,14 @@ module lde_regs #(
               access <= PART_WRITE;
             end else begin
               access     <= IDLE;
-              ack_toggle <= request_toggle;
+              ack_toggle <= request_flag;
             end
           end
         end
         default: begin
           if (issue_write) begin
             access     <= IDLE;
-            ack_toggle <= request_toggle;
+            ack_toggle <= request_flag;
           end
         end
       endcase
@@ -303,8 +343,21 @@ module lde_regs #(
     .gated_clk (active_clk)
   );
 
-  assign frame_width  = active[0][10:0];
-  assign frame_height = active[0][24:16];
+  // Frame limits
+  // The last column, beat and row are loaded with the active set, so the
+  // position compares in the pixel path need no subtraction.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= 11'd1023;
+      last_beat   <= 10'd511;
+      last_row    <= 9'd383;
+    end else begin
+      last_column <= staged[0][10:0] - 11'd1;
+      last_beat   <= staged[0][10:1] - 10'd1;
+      last_row    <= staged[0][24:16] - 9'd1;
+    end
+  end
+
   assign threshold    = active[1][7:0];
   assign shift1       = active[2][4:0];
   assign shift2       = active[2][12:8];

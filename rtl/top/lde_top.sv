@@ -130,8 +130,9 @@ module lde_top #(
   logic [16:0]  mbist_fail;
   logic         mbist_done_pulse;
   logic         mbist_request_axi;
-  logic [10:0]  frame_width;
-  logic [8:0]   frame_height;
+  logic [10:0]  last_column;
+  logic [9:0]   last_beat;
+  logic [8:0]   last_row;
   logic [7:0]   threshold;
   logic [4:0]   shift1;
   logic [4:0]   shift2;
@@ -171,8 +172,9 @@ module lde_top #(
     .mbist_fail     (mbist_fail),
     .mbist_request  (mbist_request_axi),
     .irq            (core_irq),
-    .frame_width    (frame_width),
-    .frame_height   (frame_height),
+    .last_column    (last_column),
+    .last_beat      (last_beat),
+    .last_row       (last_row),
     .threshold      (threshold),
     .shift1         (shift1),
     .shift2         (shift2),
@@ -274,8 +276,8 @@ module lde_top #(
     .pix_eol       (pix_eol),
     .wait_open     (wait_open),
     .stream_open   (stream_open),
-    .frame_beats   (frame_width[10:1]),
-    .frame_height  (frame_height),
+    .last_beat     (last_beat),
+    .last_row      (last_row),
     .sof_accept    (sof_accept),
     .marker_error  (marker_error),
     .frame_end     (frame_end),
@@ -307,7 +309,7 @@ module lde_top #(
     .beat_row      (beat_row),
     .beat_line_end (beat_line_end),
     .flush_start   (flush_start),
-    .frame_beats   (frame_width[10:1]),
+    .last_beat     (last_beat),
     .flush_busy    (flush_busy),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
@@ -362,7 +364,7 @@ module lde_top #(
     .scan_en      (scan_en),
     .kill         (kill),
     .frame_start  (sof_accept),
-    .frame_width  (frame_width),
+    .last_column  (last_column),
     .threshold    (threshold),
     .pixel_taken  (job_valid && job_ready),
     .credit       (credit),

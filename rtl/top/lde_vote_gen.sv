@@ -10,7 +10,7 @@ module lde_vote_gen (
   input  logic        kill,
 
   input  logic        frame_start,
-  input  logic [10:0] frame_width,
+  input  logic [10:0] last_column,
   input  logic [7:0]  threshold,
 
   input  logic        pixel_taken,
@@ -52,7 +52,7 @@ module lde_vote_gen (
       x <= '0;
       y <= '0;
     end else begin
-      if ({1'b0, x} == frame_width - 11'd1) begin
+      if ({1'b0, x} == last_column) begin
         x <= '0;
         y <= y + 9'd1;
       end else begin

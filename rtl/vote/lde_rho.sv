@@ -84,6 +84,8 @@ module lde_rho (
   logic [3:0][26:0] product_x;
   logic [3:0][25:0] product_y;
   logic [3:0][16:0] shifted;
+  logic [3:0]       scaled_valid;
+  logic [3:0][9:0]  scaled_high;
   logic [3:0]       miss;
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_unit
@@ -120,49 +122,72 @@ module lde_rho (
       end
     end
 
-    // Stage 3, scale and range
+    // Stage 3, scale
+    // The range check reads the registered high bits of the bin, because the
+    // multiply with the compare behind it does not fit one cycle.
     assign scaled = $signed(shifted[unit]) * $signed({1'b0, rho_scale});
     assign bin    = 18'(scaled >>> 8);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        out_valid[unit] <= 1'b0;
-        out_addr[unit]  <= '0;
-        miss[unit]      <= 1'b0;
+        scaled_valid[unit] <= 1'b0;
+        scaled_high[unit]  <= '0;
+        out_addr[unit]     <= '0;
       end else begin
-        out_valid[unit] <= stage_valid[1] && (bin[17:8] == '0);
-        out_addr[unit]  <= {stage_phase[1], bin[7:0]};
-        miss[unit]      <= stage_valid[1] && (bin[17:8] != '0);
+        scaled_valid[unit] <= stage_valid[1];
+        scaled_high[unit]  <= bin[17:8];
+        out_addr[unit]     <= {stage_phase[1], bin[7:0]};
       end
     end
+
+    // Range
+    assign out_valid[unit] = scaled_valid[unit] && (scaled_high[unit] == '0);
+    assign miss[unit]      = scaled_valid[unit] && (scaled_high[unit] != '0);
   end
 
   assign out_eof = stage_eof[2];
 
   // Out-of-range count
-  logic [31:0] oor_total;
-  logic [32:0] oor_sum;
+  // The misses go into the low half, and its carry reaches the high half one
+  // cycle later. A carry still pending at rd_start is added into the copy,
+  // so the count is exact and saturates at 2^32 - 1 as one 32-bit counter.
+  logic [15:0] oor_low;
+  logic [15:0] oor_high;
+  logic        oor_carry;
+  logic        oor_full;
+  logic [16:0] low_sum;
+  logic        saturated;
   logic [2:0]  miss_count;
   logic        total_clk;
   logic        last_clk;
 
   assign miss_count = 3'(miss[0]) + 3'(miss[1]) + 3'(miss[2]) + 3'(miss[3]);
-  assign oor_sum    = {1'b0, oor_total} + 33'(miss_count);
+  assign low_sum    = {1'b0, oor_low} + 17'(miss_count);
+  assign saturated  = oor_full || (oor_carry && (oor_high == 16'hFFFF));
 
   lde_clock_gate u_total_gate (
     .clk       (clk),
-    .enable    (rd_start || (miss != '0)),
+    .enable    (rd_start || (miss != '0) || oor_carry),
     .scan_en   (scan_en),
     .gated_clk (total_clk)
   );
 
   always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
-      oor_total <= '0;
+      oor_low   <= '0;
+      oor_high  <= '0;
+      oor_carry <= 1'b0;
+      oor_full  <= 1'b0;
     end else if (rd_start) begin
-      oor_total <= '0;
+      oor_low   <= '0;
+      oor_high  <= '0;
+      oor_carry <= 1'b0;
+      oor_full  <= 1'b0;
     end else begin
-      oor_total <= oor_sum[31:0] | {32{oor_sum[32]}};
+      oor_low   <= low_sum[15:0];
+      oor_high  <= oor_high + 16'(oor_carry);
+      oor_carry <= low_sum[16];
+      oor_full  <= saturated;
     end
   end
 
@@ -177,7 +202,7 @@ module lde_rho (
     if (!rst_n) begin
       oor_count <= '0;
     end else begin
-      oor_count <= oor_total;
+      oor_count <= saturated ? 32'hFFFF_FFFF : {oor_high + 16'(oor_carry), oor_low};
     end
   end
 

@@ -11,6 +11,7 @@ module lde_topk (
 );
 
   logic             pending;
+  logic             shift_pending;
   logic [26:0]      key;
   logic [15:0][26:0] entry;
   logic [15:0]      above;
@@ -32,11 +33,16 @@ module lde_topk (
     end
   end
 
+  // The list shifts one cycle after the merge takes its head, and the head
+  // output skips the taken entry meanwhile. The merge compare then no longer
+  // drives the enables and muxes of all sixteen entries in its own cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= 1'b0;
+      pending       <= 1'b0;
+      shift_pending <= 1'b0;
     end else begin
-      pending <= insert_valid;
+      pending       <= insert_valid;
+      shift_pending <= shift && !clear;
     end
   end
 
@@ -57,7 +63,7 @@ module lde_topk (
       assign next = above[index - 1] ? entry[index - 1] : key;
     end
 
-    assign enable = clear || shift || above[index];
+    assign enable = clear || shift_pending || above[index];
 
     lde_clock_gate u_gate (
       .clk       (clk),
@@ -71,7 +77,7 @@ module lde_topk (
         value <= '0;
       end else if (clear) begin
         value <= '0;
-      end else if (shift) begin
+      end else if (shift_pending) begin
         value <= (index == 15) ? '0 : entry[(index + 1) % 16];
       end else begin
         value <= next;
@@ -81,6 +87,6 @@ module lde_topk (
     assign entry[index] = value;
   end
 
-  assign head = entry[0];
+  assign head = shift_pending ? entry[1] : entry[0];
 
 endmodule

@@ -1,0 +1,111 @@
+# Craton-LDE top level, with the four voting partitions as hardened blocks
+include = "signoff/lde_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lde_top/1_synth.v"
+odb = "build/lde_top/6_final.odb"
+gds = "build/lde_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lde_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lde_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lde_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "lde_vote"
+lef = "build/lde_vote/abstract/lde_vote.lef"
+gds = "build/lde_vote/6_final.gds"
+lib = { slow = "build/lde_vote/abstract/lde_vote_slow.lib", typical = "build/lde_vote/abstract/lde_vote_typ.lib", fast = "build/lde_vote/abstract/lde_vote_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from clk flops to aclk or tck flops"
+
+# Resets. Outside test mode rst_n and aresetn are sampled by two-stage
+# synchronizers in their own domains, and test_mode selects the pins directly.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "core reset, released and asserted on clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["aresetn"]
+to = ["u_axi_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "AXI reset, released and asserted on aclk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP asynchronously; tck is stopped or slow while trst_n rises"
+
+# TAP and core. The start request and the status toggle are four-phase
+# handshakes through two-stage synchronizers, and the status word is held
+# while its toggle crosses.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.tap_request"]
+to = ["u_tap_bridge.u_request_sync.meta"]
+reason = "MBIST start request from the TAP, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.status_copied"]
+to = ["u_tap_bridge.u_copied_sync.meta"]
+reason = "TAP has copied the status snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_bridge.tap_ack"]
+to = ["u_tap.u_ack_sync.meta"]
+reason = "acknowledge of the start request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_bridge.status_toggle"]
+to = ["u_tap.u_toggle_sync.meta"]
+reason = "a new status snapshot is held"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_bridge.status_hold"]
+to = ["u_tap.status", "u_tap.waiting"]
+reason = "the snapshot stays still while its toggle crosses, and the TAP copies it only after the toggle is synchronized"
+
+# The partition's modules are mutated in its own run, where the bench drives
+# votes at one a cycle and stalls every stream. From the top's pins a vote
+# comes at most every four cycles and no partition stream stalls, so the
+# forward, collision and stall logic there cannot be reached.
+[[mutants.keep]]
+module = "lde_vote"
+reason = "mutated and caught in the lde_vote run, whose bench reaches its forwarding and stalls"

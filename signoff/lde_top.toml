@@ -31,6 +31,12 @@ lef = "build/lde_vote/abstract/lde_vote.lef"
 gds = "build/lde_vote/6_final.gds"
 lib = { slow = "build/lde_vote/abstract/lde_vote_slow.lib", typical = "build/lde_vote/abstract/lde_vote_typ.lib", fast = "build/lde_vote/abstract/lde_vote_fast.lib" }
 
+# The ten TopMetal2 taps where the chip's ring drops in, as the grid script
+# draws them for the current outline (build/lde_top/reports/taps.txt)
+[power]
+sources.VDD = [["TopMetal2", 770.86, 1113.88], ["TopMetal2", 2309.64, 5.00], ["TopMetal2", 3854.32, 1113.88], ["TopMetal2", 5372.64, 5.00], ["TopMetal2", 6937.78, 1113.88]]
+sources.VSS = [["TopMetal2", 770.86, 5.00], ["TopMetal2", 2312.64, 1113.88], ["TopMetal2", 3854.32, 5.00], ["TopMetal2", 5369.64, 1113.88], ["TopMetal2", 6937.78, 5.00]]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,135 @@
+# Craton-LDE build: lde_vote is hardened first, lde_top uses its abstract
+
+THREADS ?= 8
+BUILD ?= build
+VOTE_F ?= rtl/vote.f
+TOP_F ?= rtl/vote.f rtl/top.f
+
+VOTE := $(BUILD)/lde_vote
+TOP := $(BUILD)/lde_top
+COMMON := flow/platform.tcl flow/open.tcl
+VOTE_SETTINGS := flow/lde_vote/config.tcl $(wildcard constraints/lde_vote/*.sdc)
+TOP_SETTINGS := flow/lde_top/config.tcl $(wildcard constraints/lde_top/*.sdc)
+
+# A stage depends on a stamp of its inputs' contents, not on their dates, so
+# a fresh checkout reuses the checkpoints under build/ whose inputs it did
+# not change.
+stamp = scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+# $(1) level, $(2) script, $(3) log name
+openroad_stage = LEVEL=$(1) OUT=$(@D) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit $(2) > $(@D)/$(3).log 2>&1 || { tail -30 $(@D)/$(3).log; exit 1; }
+
+yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_THREADS=$(THREADS) \
+  yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+FORCE:
+
+.PHONY: FORCE all vote top ci ci-bench ci-flow ci-early \
+  vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-check vote-early \
+  top-synth top-floorplan top-pdn top-place top-check top-early clean-vote clean-top
+
+all: vote top
+vote: vote-place vote-abstract
+top: top-place
+
+# Voting partition
+vote-synth: $(VOTE)/1_synth.v
+vote-floorplan: $(VOTE)/2_floorplan.odb
+vote-pdn: $(VOTE)/3_pdn.odb
+vote-place: $(VOTE)/4_place.odb
+vote-abstract: $(VOTE)/abstract/lde_vote.lef
+
+$(VOTE)/synth.stamp: flow/synth.tcl flow/abc.script flow/platform.tcl flow/lde_vote/config.tcl $(VOTE_F) $(shell cat $(VOTE_F) 2>/dev/null) FORCE
+	@$(stamp)
+
+$(VOTE)/1_synth.v: $(VOTE)/synth.stamp
+	$(call yosys_stage,lde_vote,$(VOTE_F))
+
+$(VOTE)/floorplan.stamp: flow/floorplan.tcl flow/lde_vote/outline.tcl flow/lde_vote/floorplan.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/2_floorplan.odb: $(VOTE)/1_synth.v $(VOTE)/floorplan.stamp
+	$(call openroad_stage,lde_vote,flow/floorplan.tcl,floorplan)
+
+$(VOTE)/pdn.stamp: flow/pdn.tcl flow/lde_vote/pdn.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/3_pdn.odb: $(VOTE)/2_floorplan.odb $(VOTE)/pdn.stamp
+	$(call openroad_stage,lde_vote,flow/pdn.tcl,pdn)
+
+$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/4_place.odb: $(VOTE)/3_pdn.odb $(VOTE)/place.stamp
+	$(call openroad_stage,lde_vote,flow/place.tcl,place)
+
+# One session per corner, so that each view keeps its own delays
+$(VOTE)/abstract.stamp: flow/abstract.tcl flow/platform.tcl $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/abstract/lde_vote.lef: $(VOTE)/4_place.odb $(VOTE)/abstract.stamp
+	mkdir -p $(@D)
+	for corner in fast typ slow; do \
+	  CORNER=$$corner LEVEL=lde_vote OUT=$(VOTE) THREADS=$(THREADS) openroad -no_splash -exit flow/abstract.tcl \
+	    > $(VOTE)/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/abstract_$$corner.log; exit 1; }; \
+	done
+
+vote-check: $(VOTE)/4_place.odb
+	LEVEL=lde_vote OUT=$(VOTE) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+vote-early: $(VOTE)/4_place.odb
+	signoff run signoff/lde_vote.toml --early $(VOTE)/4_place.odb
+
+# Top level
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+$(TOP)/synth.stamp: flow/synth.tcl flow/abc.script flow/platform.tcl flow/lde_top/config.tcl $(TOP_F) $(sort $(shell cat $(TOP_F) 2>/dev/null)) FORCE
+	@$(stamp)
+
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	$(call yosys_stage,lde_top,$(TOP_F))
+
+$(TOP)/floorplan.stamp: flow/floorplan.tcl flow/lde_top/outline.tcl flow/lde_top/floorplan.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(VOTE)/abstract/lde_vote.lef $(TOP)/floorplan.stamp
+	$(call openroad_stage,lde_top,flow/floorplan.tcl,floorplan)
+
+$(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
+	$(call openroad_stage,lde_top,flow/pdn.tcl,pdn)
+
+$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp
+	$(call openroad_stage,lde_top,flow/place.tcl,place)
+
+top-check: $(TOP)/4_place.odb
+	LEVEL=lde_top OUT=$(TOP) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+top-early: $(TOP)/1_synth.v
+	signoff run signoff/lde_top.toml --early $(if $(wildcard $(TOP)/4_place.odb),$(TOP)/4_place.odb,$(TOP)/1_synth.v)
+
+# Continuous integration
+ci: ci-bench ci-flow ci-early
+
+ci-bench:
+	signoff run signoff/lde_vote.toml --only lock,design,bench
+	signoff run signoff/lde_top.toml --only lock,design,bench
+
+ci-flow: vote-place vote-check
+
+ci-early: vote-early top-early
+
+clean-vote:
+	rm -rf $(VOTE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,66 @@
+# lde_top: the top level, with four hardened voting partitions
+
+set design lde_top
+set file_list {rtl/vote.f rtl/top.f}
+set blackbox_modules {lde_vote}
+set keep_modules {}
+set keep_registers {g_part*.u_stage.*}
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set hard_blocks {lde_vote}
+set block_masters {RM_IHPSG13_2P_512x16_c2_bm_bist}
+
+# Synthesis
+set clock_period_ps 8470
+
+# Floorplan
+# The outline follows from the partitions: a west zone for the pixel path and
+# control, the row of partitions, a narrow east zone, and strips along the
+# north and south edges for the supply buses and the cfg and BIST stages.
+set utilization 0.52
+set core_margin 7.56
+set macro_halo 10.0
+set east_zone_width 80.0
+set north_strip_height 60.48
+set bus_strip_height 45.36
+set west_pins {pix_valid pix_ready pix_sof pix_eol pix_data[*]}
+set east_pins {line_valid line_ready line_last line_data[*]}
+set north_pins {
+  clk rst_n aclk aresetn tck trst_n
+  axil_* tap_tms tap_tdi tap_tdo
+  scan_en test_mode scan_out[*]
+}
+set west_pin_layer Metal3
+set east_pin_layer Metal3
+set north_pin_layer Metal4
+set pin_tracks 8
+set partition_scan_inputs 2
+
+# Power grid
+set rail_width 0.44
+set topmetal1_width 6.0
+set topmetal1_pitch 120.0
+set metal5_width 2.0
+set metal5_pitch 37.8
+set bus_width 12.0
+set bus_spacing 5.0
+set tap_depth 10.0
+set tap_length 20.0
+set tap_count 5
+
+# Scan: every chain starts in a partition; the last two end on aclk and tck
+set scan_chains {clk clk clk clk clk clk aclk tck}
+set scan_fill_clock clk
+set scan_chain_heads {}
+foreach partition {0 1 2 3} {
+  foreach chain {0 1} {
+    lappend scan_chain_heads [list $partition "scan_out\[$chain\]"]
+  }
+}
+set synchronizer_first_stage {*_sync.meta$* *_reset.stage1$*}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set top_routing_layer TopMetal1
+set supply_pin_layer TopMetal2

@@ -1,0 +1,57 @@
+# lde_vote: the hardened voting partition
+
+set design lde_vote
+set file_list rtl/vote.f
+set blackbox_modules {}
+set keep_modules {}
+set keep_registers {}
+set sram_masters {RM_IHPSG13_2P_512x16_c2_bm_bist}
+set hard_blocks {}
+set block_masters {}
+
+# Synthesis
+set clock_period_ps 8470
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 7.56
+set macro_halo 10.0
+set partition_channel 24.0
+set west_pins {
+  vin_valid vin_ready vin_eof vin_x[*] vin_y[*]
+  wcol_in_valid wcol_in_count[*] wcol_out_valid wcol_out_count[*]
+  cin_valid cin_ready cin_last cin_data[*]
+}
+set east_names {vin_ vout_ wcol_in_ ecol_out_ wcol_out_ ecol_in_ cin_ cout_}
+set stream_pin_layer Metal3
+set stream_pin_tracks 8
+set north_pins {
+  cfg_sel cfg_we cfg_load cfg_addr[*] cfg_wdata[*] cfg_rdata[*] part_index[*]
+  rst_n clk
+  scan_en test_mode scan_in[*] scan_out[*]
+  rd_start vote_idle bist_en bist_men bist_we bist_port bist_addr[*] bist_pattern[*] bist_fail[*]
+}
+set north_pin_layer Metal4
+set north_pin_tracks 6
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 37.8
+set topmetal1_width 6.0
+set topmetal1_pitch 120.0
+set topmetal1_offset 60.0
+
+# Scan
+set scan_chains {clk clk}
+set scan_fill_clock clk
+set scan_chain_heads {}
+set synchronizer_first_stage {}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set top_routing_layer Metal5
+set supply_pin_layer TopMetal1

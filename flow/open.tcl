@@ -1,0 +1,65 @@
+# Session setup shared by the OpenROAD stages
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/platform.tcl
+source flow/$level/config.tcl
+set_thread_count $::env(THREADS)
+set flow_sdc constraints/$level/flow.sdc
+
+# A hardened block's views sit in its own build folder
+proc block_view {block kind {corner ""}} {
+  global out
+  set folder [file dirname $out]/$block/abstract
+  if {$kind eq "lef"} {
+    return $folder/$block.lef
+  }
+  return $folder/${block}_$corner.lib
+}
+
+proc read_views {} {
+  global cell_lib sram_masters hard_blocks
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_lib($corner)
+    foreach lib [sram_views $sram_masters $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $hard_blocks {
+      read_liberty -corner $corner [block_view $block lib $corner]
+    }
+  }
+}
+
+# A stage starts from the previous stage's database
+proc open_checkpoint {name} {
+  global out platform_dir
+  read_db $out/$name.odb
+  read_views
+  source $platform_dir/setRC.tcl
+  read_constraints
+  avoid_cells
+}
+
+# Any warning while reading the SDC, such as a name that matches nothing,
+# stops the stage.
+proc read_constraints {} {
+  global flow_sdc
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $flow_sdc} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed || [regexp -nocase {warning|error} $log]} {
+    error "$flow_sdc does not read cleanly: $message"
+  }
+}
+
+# Clock gates only come from the RTL's wrapper
+proc avoid_cells {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+}
+
+proc save_checkpoint {name} {
+  global out
+  write_db $out/$name.odb
+}

@@ -1,0 +1,18 @@
+# Power grid
+
+source flow/open.tcl
+open_checkpoint 2_floorplan
+set block [ord::get_db_block]
+
+# Supply nets, the SRAMs' array supply on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+source flow/$level/pdn.tcl
+pdngen
+save_checkpoint 3_pdn

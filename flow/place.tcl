@@ -1,0 +1,48 @@
+# Placement: global, scan stitching, repair, legalization
+
+source flow/open.tcl
+open_checkpoint 3_pdn
+file mkdir $out/reports
+
+set_routing_layers -signal Metal2-$top_routing_layer
+
+# Sign-off wants a buffer behind every port that switches
+buffer_ports
+global_placement -timing_driven -skip_io -density $place_density
+
+source flow/scan_chains.tcl
+
+# Repair
+# Setup is repaired here already, because the fanout trees that
+# repair_design builds from single-drive buffers cost several nanoseconds on
+# the wide merge and reset nets until they are sized.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Flow checks
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [sta::redirect_string_end]
+puts $setup_log
+if {[string trim $setup_log] ne ""} {
+  error "check_setup is not clean"
+}
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
+save_image -width 2400 $out/place.png
+
+save_checkpoint 4_place

@@ -1,0 +1,47 @@
+# Craton-LDE voting partition, hardened on its own
+include = "signoff/lde_vote.limits.toml"
+design = "designs/lde_vote.json"
+
+[files]
+synth = "build/lde_vote/1_synth.v"
+odb = "build/lde_vote/6_final.odb"
+gds = "build/lde_vote/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lde_vote/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lde_vote/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lde_vote/shift.sdc"]
+
+# The partition's own port budgets. Every port is registered inside, and
+# flat timing of the whole design shows that they add up across each boundary.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low until then"

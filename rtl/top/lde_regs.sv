@@ -7,7 +7,7 @@
 // has partial strobes.
 
 module lde_regs #(
-  parameter int READ_WAIT = 5
+  parameter int READ_WAIT = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

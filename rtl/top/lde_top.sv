@@ -453,6 +453,52 @@ module lde_top #(
   assign ecol_in_valid[3] = 1'b0;
   assign ecol_in_count[3] = '0;
 
+  // Launch stage of the north strip, in the west zone
+  // The strip runs 6 mm east, so the west zone hands it only registered
+  // signals, and the wire to the farthest stage has a whole cycle.
+  logic [3:0]  cfg_sel_launch;
+  logic        cfg_we_launch;
+  logic [3:0]  cfg_addr_launch;
+  logic [31:0] cfg_wdata_launch;
+  logic        cfg_load_launch;
+  logic        rd_start_launch;
+  logic        bist_en_launch;
+  logic        bist_men_launch;
+  logic        bist_we_launch;
+  logic        bist_port_launch;
+  logic [8:0]  bist_addr_launch;
+  logic [1:0]  bist_pattern_launch;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_sel_launch      <= '0;
+      cfg_we_launch       <= 1'b0;
+      cfg_addr_launch     <= '0;
+      cfg_wdata_launch    <= '0;
+      cfg_load_launch     <= 1'b0;
+      rd_start_launch     <= 1'b0;
+      bist_en_launch      <= 1'b0;
+      bist_men_launch     <= 1'b0;
+      bist_we_launch      <= 1'b0;
+      bist_port_launch    <= 1'b0;
+      bist_addr_launch    <= '0;
+      bist_pattern_launch <= '0;
+    end else begin
+      cfg_sel_launch      <= cfg_sel_source;
+      cfg_we_launch       <= cfg_we_source;
+      cfg_addr_launch     <= cfg_addr_source;
+      cfg_wdata_launch    <= cfg_wdata_source;
+      cfg_load_launch     <= cfg_load_source;
+      rd_start_launch     <= rd_start_source;
+      bist_en_launch      <= bist_en_source;
+      bist_men_launch     <= bist_men_source;
+      bist_we_launch      <= bist_we_source;
+      bist_port_launch    <= bist_port_source;
+      bist_addr_launch    <= bist_addr_source;
+      bist_pattern_launch <= bist_pattern_source;
+    end
+  end
+
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic        cfg_sel;
     logic        cfg_we;
@@ -473,18 +519,18 @@ module lde_top #(
     lde_strip_stage u_stage (
       .clk             (clk),
       .rst_n           (core_rst_n),
-      .cfg_sel_in      (cfg_sel_source[part]),
-      .cfg_we_in       (cfg_we_source),
-      .cfg_addr_in     (cfg_addr_source),
-      .cfg_wdata_in    (cfg_wdata_source),
-      .cfg_load_in     (cfg_load_source),
-      .rd_start_in     (rd_start_source),
-      .bist_en_in      (bist_en_source),
-      .bist_men_in     (bist_men_source),
-      .bist_we_in      (bist_we_source),
-      .bist_port_in    (bist_port_source),
-      .bist_addr_in    (bist_addr_source),
-      .bist_pattern_in (bist_pattern_source),
+      .cfg_sel_in      (cfg_sel_launch[part]),
+      .cfg_we_in       (cfg_we_launch),
+      .cfg_addr_in     (cfg_addr_launch),
+      .cfg_wdata_in    (cfg_wdata_launch),
+      .cfg_load_in     (cfg_load_launch),
+      .rd_start_in     (rd_start_launch),
+      .bist_en_in      (bist_en_launch),
+      .bist_men_in     (bist_men_launch),
+      .bist_we_in      (bist_we_launch),
+      .bist_port_in    (bist_port_launch),
+      .bist_addr_in    (bist_addr_launch),
+      .bist_pattern_in (bist_pattern_launch),
       .cfg_sel         (cfg_sel),
       .cfg_we          (cfg_we),
       .cfg_addr        (cfg_addr),

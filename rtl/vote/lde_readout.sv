@@ -357,8 +357,8 @@ module lde_readout (
     end
   end
 
-  // The specification bounds arrivals to four in four read cycles
-  assert property (@(posedge clk) disable iff (!rst_n) (5'(fifo_level) + 5'(push_count)) <= 5'd8);
+  // Candidates are never neighbours, so the FIFO never holds more than four
+  assert property (@(posedge clk) disable iff (!rst_n) (5'(fifo_level) + 5'(push_count) - 5'(pop)) <= 5'd4);
 
   assign cand_valid  = pop;
   assign cand_record = fifo_entry[fifo_read];

@@ -182,7 +182,9 @@ any cycle of a write, never changes a core register to a value that was not
 written; the write is either taken whole or lost. A write lost in this way
 gets no response. ``rst_n`` alone, asserted in mid-transfer, returns the
 registers to their reset values; an AXI transaction in flight then completes
-with OKAY and its write, if not yet taken, is lost.
+with OKAY and its write, if not yet taken, is lost. A write is in flight from
+the first of its address and data beats, so a write whose other beat
+arrives after the release is lost as well and still answered with OKAY.
 
 TAP
 ~~~
@@ -473,7 +475,10 @@ Candidate stream
 Every candidate stream is exactly 16 records in descending key order, the
 16th with ``cin_last`` or ``cout_last``. The partition takes every west
 record up to ``cin_last`` without lowering ``cin_ready``, and sends the 16
-largest of the union of the west records and its own candidates. Record i
+largest of the union of the west records and its own candidates. After
+taking ``cin_last`` it holds ``cin_ready`` low until its 16th merged record
+has left on ``cout_*``; the west neighbour may offer its next stream at any
+time, and none of its records is lost. Record i
 leaves on ``cout_*`` at most three cycles after west record i was accepted,
 once the partition's own readout has ended and unless ``cout_ready`` stalls
 it. West records may arrive before the readout ends; they wait in a

@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top ci ci-bench ci-flow ci-early \
+.PHONY: FORCE all vote top ci ci-model ci-bench ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-check top-early clean-vote clean-top
 
@@ -117,16 +117,23 @@ top-check: $(TOP)/4_place.odb
 top-early: $(TOP)/1_synth.v
 	signoff run signoff/lde_top.toml --early $(if $(wildcard $(TOP)/4_place.odb),$(TOP)/4_place.odb,$(TOP)/1_synth.v)
 
-# Continuous integration
-ci: ci-bench ci-flow ci-early
+# Continuous integration: the README's test command
+ci: ci-model ci-bench ci-flow ci-early ci-own
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
 
 ci-bench:
-	signoff run signoff/lde_vote.toml --only lock,design,bench
-	signoff run signoff/lde_top.toml --only lock,design,bench
+	signoff run signoff/lde_vote.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_vote
+	signoff run signoff/lde_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
 ci-flow: vote-place vote-check
 
 ci-early: vote-early top-early
+
+ci-own: $(VOTE)/1_synth.v $(TOP)/1_synth.v
+	tests/mbist_fault/run.sh
+	tests/xprop/run.sh
 
 clean-vote:
 	rm -rf $(VOTE)

@@ -476,9 +476,9 @@ Every candidate stream is exactly 16 records in descending key order, the
 16th with ``cin_last`` or ``cout_last``. The partition takes every west
 record up to ``cin_last`` without lowering ``cin_ready``, and sends the 16
 largest of the union of the west records and its own candidates. After
-taking ``cin_last`` it holds ``cin_ready`` low until its 16th merged record
-has left on ``cout_*``; the west neighbour may offer its next stream at any
-time, and none of its records is lost. Record i
+taking ``cin_last`` it holds ``cin_ready`` low until it has merged its 16th
+record, which may still wait in the east skid buffer; the west neighbour may
+offer its next stream at any time, and none of its records is lost. Record i
 leaves on ``cout_*`` at most three cycles after west record i was accepted,
 once the partition's own readout has ended and unless ``cout_ready`` stalls
 it. West records may arrive before the readout ends; they wait in a

@@ -26,7 +26,8 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 FORCE:
 
 .PHONY: FORCE all vote top ci ci-model ci-bench ci-flow ci-early ci-own \
-  vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-check vote-early \
+  vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-route vote-finish \
+  vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-check top-early clean-vote clean-top
 
 all: vote top
@@ -74,6 +75,28 @@ $(VOTE)/abstract/lde_vote.lef: $(VOTE)/4_place.odb $(VOTE)/abstract.stamp
 	  CORNER=$$corner LEVEL=lde_vote OUT=$(VOTE) THREADS=$(THREADS) openroad -no_splash -exit flow/abstract.tcl \
 	    > $(VOTE)/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/abstract_$$corner.log; exit 1; }; \
 	done
+
+vote-cts: $(VOTE)/5_cts.odb
+vote-route: $(VOTE)/5_2_route.odb
+vote-finish: $(VOTE)/6_final.gds
+
+$(VOTE)/cts.stamp: flow/cts.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/5_cts.odb: $(VOTE)/4_place.odb $(VOTE)/cts.stamp
+	$(call openroad_stage,lde_vote,flow/cts.tcl,cts)
+
+$(VOTE)/route.stamp: flow/route.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/5_2_route.odb: $(VOTE)/5_cts.odb $(VOTE)/route.stamp
+	$(call openroad_stage,lde_vote,flow/route.tcl,route)
+
+$(VOTE)/finish.stamp: flow/finish.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/6_final.gds: $(VOTE)/5_2_route.odb $(VOTE)/finish.stamp
+	$(call openroad_stage,lde_vote,flow/finish.tcl,finish)
 
 vote-check: $(VOTE)/4_place.odb
 	LEVEL=lde_vote OUT=$(VOTE) openroad -no_splash -exit scripts/check_floorplan.tcl

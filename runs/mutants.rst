@@ -46,7 +46,8 @@ without reset                                        asynchronous crossing with 
 The miss stands in ``signoff/pending`` with this figure. Of the control
 survivors, ``bist_we_launch`` stuck at 1 and the inverted ``bist_port``
 condition in ``lde_mbist_ctrl`` are caught by ``tests/mbist_fault/run.sh``
-(checked on a patched copy), which the mutant count does not include because
+(each checked on a patched copy: the first misses every partition fault, the
+second the last-read fault), which the mutant count does not include because
 the sign-off bench runs on fault-free memory models. The partition's two
 control survivors are ``u_merge.cin_ready`` stuck at 1, which acts only when
 the next frame's west records arrive before this frame's merge ends and has

@@ -1,0 +1,107 @@
+# Clock tree: build, balance, repair at both corners
+
+source flow/open.tcl
+open_checkpoint 4_place
+file mkdir $out/reports
+set_thread_count 4
+
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
+
+proc report_corners {title} {
+  puts "$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "  %-4s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check $worst $total]
+    }
+  }
+}
+
+# Clock latency of every register, and of those on port paths, at each corner
+proc report_clock_arrival {} {
+  set port_registers {}
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  foreach inst [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $inst] 1
+  }
+  dict for {clock pins} [::clock_arrival::latencies] {
+    foreach corner {slow fast} {
+      set all {}
+      set ports {}
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        lappend all $time
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+          lappend ports $time
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      puts [format "  %s %-4s registers %5d  latency %.3f to %.3f ns, mean %.3f, skew %.3f" \
+        $clock $corner [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        $mean [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+      set low [tcl::mathfunc::min {*}$ports]
+      set high [tcl::mathfunc::max {*}$ports]
+      puts [format "  %s %-4s port registers %4d  latency %.3f to %.3f ns, spread %.3f, farthest from mean %.3f" \
+        $clock $corner [llength $ports] $low $high [expr {$high - $low}] \
+        [expr {max($high - $mean, $mean - $low)}]]
+    }
+  }
+}
+
+estimate_parasitics -placement
+report_corners "Before the tree, ideal clocks"
+
+# Clock tree
+# Dummy loads are left out, because the tree builder finds no LEF master
+# for its sg13g2_inv_1 with two corners loaded (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# The port budgets count from the registers' mean clock arrival, which only
+# exists once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_corners "After the tree, before repair"
+report_clock_arrival
+report_clock_skew -setup -digits 3
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/reports/cts_hold_before.txt
+
+# Repair
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_corners "After repair"
+report_clock_arrival
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/cts_hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/reports/cts_hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
+
+save_checkpoint 5_cts

@@ -19,7 +19,7 @@ P2     lde_vote  placement  7630e5b     -0.41     -2.39     n/a        not run  
 P3     lde_vote  placement  95c235e     -0.31     -2.31     -0.37      not run   not run  480,300          placement_first.rst
 P3     lde_top   placement  95c235e     -0.59     -0.81     -0.45      not run   not run  407,900          placement_first.rst
 P4     lde_top   placement  bdcafba     -0.28     -0.72     n/a        not run   not run  n/a              placement_strip.rst
-R1     lde_vote  CTS        bdcafba     -0.13     -0.25     +0.14      not run   not run  895,800          cts_route_first.rst
+R1     lde_vote  CTS        bdcafba     -0.13     -0.25     +0.14      not run   not run  n/a              cts_route_first.rst
 R1     lde_vote  global     bdcafba     -0.19     -1.71     +0.17      0         not run  n/a              cts_route_first.rst
                  route
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================

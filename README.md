@@ -22,8 +22,11 @@ cases. `runs/runs.rst` lists every placement run.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on their floorplans at 8.47 ns; the clock trees, routing, GDS
-and the whole sign-off run are still to come. Figures below are from the
+and placed on their floorplans at 8.47 ns. The partition has also been
+taken through its clock tree and global routing (run R1: no overflow, setup
+-0.19 ns at the slow corner in the flow's own timing, hold met at both
+corners); detailed routing, GDS and the whole sign-off run are still to
+come. Figures below are from the
 commit or run named beside them; the RTL and flow of commit `bdcafba` are
 the ones placed in run P4.
 
@@ -60,11 +63,13 @@ Closed:
   MBIST fault-injection test and the four-state reset check.
 * Constraints by mode, the flow through placement of both levels with scan
   flops and stitched chains, the floorplan check, and CI.
+* Clock-tree, routing and finishing stages of the flow (`make vote-cts`,
+  `vote-route`, `vote-finish`), run on the partition through global routing.
 
 Open:
 
-* Clock trees, routing, GDS, extraction, and every sign-off check after
-  placement (timing with parasitics in every mode and corner, power and IR
+* Detailed routing, the top's clock tree and routing, GDS, extraction, and
+  every sign-off check after placement (timing with parasitics in every mode and corner, power and IR
   drop for both workloads, DRC, LVS, antennas, gate-level simulation,
   equivalence, crossings, coverage).
 * The scan shift simulation, flat timing across the hierarchy and the

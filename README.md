@@ -41,7 +41,7 @@ the ones placed in run P4.
 | Partition starting utilization | 52% | 52.3% | run P3, `make vote-check` |
 | Partition outline | about 1.41 x 0.88 mm | 1.656 x 0.953 mm | run P3 |
 | Top outline | about 6.7 x 1.0 mm | 7.71 x 1.12 mm | run P3 |
-| Testbenches | every run passes | `lde_top` 10 runs (12 with seeds), `lde_vote` 9 runs, all pass | `signoff run --only design,bench`, commit `bdcafba` |
+| Testbenches | every run passes | `lde_top` 10 runs, `lde_vote` 9 runs, all pass | `signoff run --only design,bench`, commit `bdcafba` |
 | Mutants, `lde_vote` | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, commit `093200f` |
 | Mutants, `lde_top` | 26 of 30, 14 of 20 in control | see `runs/mutants.rst` | |
 | MBIST fault injection | faulty macro flagged | 7 of 7 cases | `tests/mbist_fault/run.sh`, commit `bdcafba` |

@@ -349,6 +349,15 @@ end. Stream pins are on Metal3 on the west and east edges at the same
 heights in every partition. Control, BIST, scan and clock pins are on the
 north edge, clear of the macros.
 
+The first synthesis gave about 26,100 cells and 391,000 um2 of standard
+cells per partition, 80% over the estimate, mostly in the four rho units'
+exact multipliers. At 52% the core then needs about 1,430,000 um2. Its
+width is rounded up so that a partition and its 24 um channel are a whole
+number of 120 um TopMetal1 pitches, which puts every partition's supply
+pins on one grid, so the partition measures 1.656 x 0.953 mm (1.74:1) at a
+starting utilization of 52.3%, and the top 7.71 x 1.12 mm (run P3 in
+``runs/``).
+
 The top is about 6.7 x 1.0 mm with the four partitions in a row west to
 east and channels of at most 30 um. The west zone holds the pixel input, the
 line buffer with its pins facing the convolution, the convolution and the

@@ -38,5 +38,12 @@ where the launch register is clocked 0.22 ns after the capture register.
 
 The tree is built with ``-dont_use_dummy_load``, because with both corners
 loaded the tool found no LEF master for its dummy load (CTS-0118).
-Detailed routing was started but had not finished when this record was
-written, so there is no DRC count, extracted slack or GDS yet.
+Detailed routing of ``5_1_grt.odb`` was run again at four threads and had
+not finished when this record was written, so there is no final DRC count,
+extracted slack or GDS yet. Its router reported 2,365 violations after the
+first optimization iteration and 1,994 after the second, at about ten
+minutes an iteration::
+
+  [INFO DRT-0199]   Number of violations = 2365.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 1994.

@@ -181,16 +181,20 @@ Flat timing
 Sign-off times each level on its own. The top reads the four partitions as
 macros through their Liberty views, and each partition assumes fixed times at
 its ports. ``scripts/flat_timing.tcl`` times the whole design flat in
-OpenSTA, so that a path across a partition boundary is timed from its launching
-flop to its capturing flop over one clock tree. It links the top's final
-netlist with the partition's final netlist on the instances
+OpenSTA, so that a path across a partition boundary is timed from its
+launching flop to its capturing flop over one clock tree. It links the top's
+final netlist with the partition's final netlist on the instances
 ``g_part[0].u_vote`` to ``g_part[3].u_vote``, reads the top's SPEF on the top
 and the partition's SPEF on each instance, and reads the top's constraints
 for one mode. Clocks are propagated, and the constraints' 5% derates apply
-under on-chip variation.
+under on-chip variation. The partitions' own constraints are not read. Their
+clock comes from the top's tree, and ``scan_en`` and ``test_mode`` reach them
+with the top's case analysis.
 
 Each session loads one corner, as sign-off does, so that the port references
-and every figure come from that corner's own clock tree.
+and every figure come from that corner's own clock tree. The cell and SRAM
+views are the ones that ``flow/platform.tcl`` names for the flow, which are
+also the views that sign-off reads.
 
 ======  ===========================  ================================  ============================
 Corner  Cells                        SRAMs (both 2P macros)            SPEF of each level
@@ -200,6 +204,11 @@ fast    ``fast_1p32V_m40C``          ``fast_1p32V_m55C``               ``fast_1p
 ======  ===========================  ================================  ============================
 
 The kit has no -40 C view of the SRAMs, so the fast corner takes the -55 C one.
+Note that the cell Liberty in the kit's own ``libs.ref`` folder is a later
+revision than the flow's. It gives input capacitance as a range, of which the
+timer takes the upper end on late paths and the lower end on early ones, and
+a few cells have other tables. Read flat, it made the slack of the same paths
+up to 0.37 ns worse than sign-off's, so the script never uses it.
 
 Running it
 ~~~~~~~~~~
@@ -207,6 +216,7 @@ Running it
 The inputs are the netlists and SPEF files that the sign-off runs of both
 levels write, so it runs after them. Each sign-off run empties its own
 folder, so a later partial run of either level removes the inputs.
+``FLOW_HOME`` must be set, as for the flow.
 
 ::
 
@@ -247,7 +257,7 @@ What fails a session
 Check                 Fails on
 ====================  =========================================================
 Inputs                A Liberty file, netlist, SPEF or SDC that cannot be
-                      read. The session stops at once.
+                      read, or ``FLOW_HOME`` unset. The session stops at once.
 Tool messages         Any warning or error while the Liberty files, netlists,
                       SPEF files or SDC are read, such as a name that the SDC
                       or a SPEF file does not find
@@ -257,13 +267,16 @@ Annotation            A loaded driver with no parasitics, or with only some of
                       do not count.
 Coverage              Any ``check_setup`` warning, such as unconstrained
                       endpoints, ports without delays, unclocked registers and
-                      combinational loops
+                      combinational loops. An unconstrained endpoint behind a
+                      stopped clock is the one exception (see below).
 Shorted nets          A top port or partition pin on a net with more than one
                       driver
 Slack                 Negative setup or hold slack anywhere, recovery, removal,
                       clock gating and path delay checks included, and any
                       pulse width or period violation
-Limits                Any slew, capacitance or fanout violation
+Limits                Any slew or capacitance violation, and any fanout
+                      violation that remains when loads on antenna diodes are
+                      left out
 Port paths            Negative slack on a port path at the top's own reference
                       (see below)
 Development mode      ``FLAT_NO_SPEF=1``, which prints a banner and always fails
@@ -288,6 +301,9 @@ Report (per mode and corner)                     Contents
                                                  flops and SRAMs of each level
 ``ports.tsv``                                    Slack of every port flat and at the top's
                                                  reference
+``stopped.txt``                                  Unconstrained endpoints behind a stopped clock
+``fanout.tsv``                                   Each fanout violation of the timer, counted again
+                                                 without antenna diodes
 ===============================================  ==================================================
 
 ``annotation.rpt``, ``check_setup.rpt``, ``clock_checks.rpt`` and
@@ -302,10 +318,10 @@ Port budgets flat
 The top's constraints place the port delays with ``at_mean_arrival``, which
 counts them from the mean clock arrival at the registers that the timer sees.
 In the top's own sign-off the partitions and the SRAMs are macros and are left
-out, so the mean is that of the top's flops. Flat in OpenSTA the helper also
+out, so the mean is that of the top's flops. Flat in OpenSTA the procedure also
 takes the partitions' flops and every SRAM clock pin, and the reference moves
 towards the mean of the whole design. This cannot be changed without editing
-the helper or the constraints, so we read the constraints unchanged and
+the procedure or the constraints, so we read the constraints unchanged and
 measure the difference.
 
 ``clock_arrival.tsv`` gives the mean for each level, and the log prints, for
@@ -318,6 +334,16 @@ flops, four fifths of all flops, see ``clk`` 0.2 ns later than the top's
 flops, the reference lands 0.16 ns after the top's mean. A pixel input with
 0.10 ns of hold slack flat then has -0.06 ns at the top's reference, and the
 session fails.
+
+Only the delays that the SDC gives a reference pin move. The script notes
+them as the SDC sets them, and the reset inputs, whose delays count from the
+ideal edge, keep their flat slack. Two kinds of port are listed in
+``ports.tsv`` with a note and no slack. A clock port carries no budget, and
+its slack would be that of every path that it clocks. A port held at a
+constant (``scan_en`` and ``test_mode`` by case analysis, the tied
+``axil_bresp`` and ``axil_rresp`` by their drivers) starts or ends no path,
+although the timer still gives an input a slack from its delay (``scan_en``
+read -10.752 ns in ``func``).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -353,31 +379,56 @@ the partition's constraints. If its budgets differ between port groups, or
 its period differs from the top's ``clk``, the session fails, because the
 table would no longer apply.
 
+Stopped and test-enabled clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``g_part[3]`` the top ties ``vout_ready`` high, so the enable of the east
+skid buffer's clock gate is held low and its 20 flops never clock in
+``func`` or ``mbist``. The timer sees this correctly, and the scan inputs
+that those flops feed carry data that never changes, but ``check_setup``
+still lists them as unconstrained endpoints. The script therefore follows
+every unconstrained endpoint back to its startpoints. It passes the endpoint
+when each startpoint is a constant or a register behind a clock gate whose
+enable the constants hold low, and lists it in ``stopped.txt``. Any other
+unconstrained endpoint fails the session, and so does one behind a clock that
+is stopped in another way, such as a constant at a clock port.
+
+OpenSTA decides a clock gate's output from its clock and enable pins and
+ignores the test enable ``SCE``. In ``shift`` the east skid gate is open
+through ``SCE``, yet the timer still reads it as stopped. Wherever ``SCE`` is
+held at 1 and a gate's output is constant, the script sets its ``GATE`` to 1
+by case analysis, which is what the cell does, and the log names the gates
+that were opened. The timer then warns (1521) that the new value differs
+from the propagated one. That warning is expected on those pins only, and
+any other warning fails the session. On run T7 one gate is opened,
+``g_part[3].u_vote/u_vout_skid.u_skid_gate.u_cell``, and its 20 flops are
+timed in ``shift``.
+
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 
-OpenSTA propagates constants through a clock gate from its clock and enable
-pins only and ignores the test enable (``SCE`` of ``sg13g2_slgcp_1``). In
-``g_part[3]`` the top ties ``vout_ready`` high, so the enable of the east
-skid buffer's gate is constant low and its flops never clock in ``func`` or
-``mbist``. In ``shift`` the gate is open through ``SCE``, but the timer still
-reads it as stopped. The 20 scan inputs fed from those flops are therefore
-unconstrained in every mode, and ``check_setup`` fails. Their shift paths are
-timed in the partition's own sign-off, where ``vout_ready`` is a port.
+Only the slow and fast corners are timed flat. The typical corner, at which
+sign-off also checks hold, is not.
 
 Development runs use netlists written with ``write_verilog`` from the placed
 databases and either parasitics estimated from placement
 (``estimate_parasitics -placement -spef_file``) or ``FLAT_NO_SPEF=1``. Their
 clock trees are not built, so their slack is hundreds of nanoseconds negative
-and means nothing beyond showing that every report is produced. Until the
-routed databases exist, flat timing has run only on such netlists.
+and means nothing beyond showing that every report is produced.
 
 The check was seen to fail on three broken inputs, all on the placed
 netlists. A missing partition SPEF stopped the session at once. The top's
 SPEF read on the partitions gave 483,032 SPEF warnings and 122,706 loaded
 drivers without full parasitics. A top netlist with ``axil_irq`` renamed gave
 two SDC warnings for the unmatched port and an output without a delay in
-``check_setup``.
+``check_setup``. On the final netlists of runs T7 and R4 it failed at once
+on a missing partition SPEF and on an unset ``FLOW_HOME``. The renamed
+``axil_irq`` gave SPEF and SDC warnings, an unannotated driver and the port
+as an unconstrained endpoint that was not taken as stopped. A partition
+netlist with one flop's clock pin on a floating net, read with
+``FLAT_NO_SPEF=1``, gave four unclocked registers and 12 unconstrained
+endpoints that were not taken as stopped either, and so did the same flop
+with its clock pin on a tie cell.
 
 Scan shift simulation
 ---------------------

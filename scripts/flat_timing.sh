@@ -32,7 +32,7 @@ wait
 status=0
 rows=$out/summary.tsv
 printf 'mode\tcorner\tsetup_wns\tsetup_tns\tsetup_count\thold_wns\thold_tns\thold_count\t' > "$rows"
-printf 'port_setup\tport_hold\tclock_checks\tlimits\tunannotated\tunconstrained\twarnings\tverdict\n' >> "$rows"
+printf 'port_setup\tport_hold\tclock_checks\tlimits\tunannotated\tunconstrained\tstopped\twarnings\tverdict\n' >> "$rows"
 for mode in $modes; do
   for corner in $corners; do
     log=$out/$mode/$corner.log

@@ -38,7 +38,7 @@ proc figure {name value} {
 proc finish {} {
   set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
   set columns {setup_wns setup_tns setup_count hold_wns hold_tns hold_count
-    port_setup port_hold clock_checks limits unannotated unconstrained warnings}
+    port_setup port_hold clock_checks limits unannotated unconstrained stopped warnings}
   set row [list $::mode $::corner]
   foreach column $columns {
     lappend row [expr {[dict exists $::counts $column] ? [dict get $::counts $column] : "-"}]
@@ -115,15 +115,19 @@ proc file_text {name} {
 
 # Inputs
 set library_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-# The kit characterizes its SRAMs at -55 C for the fast corner, which is the
-# nearest view to the cells' -40 C.
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$sram_corner.lib]
+# Cell views
+# The flow's platform file names the views, so that we time with the same
+# cell Liberty as the flow and sign-off. The kit's own copy under
+# libs.ref is a later revision with capacitance ranges and other tables, and
+# it moved the top's worst setup path by 0.37 ns (run T7).
+if {![info exists ::env(FLOW_HOME)]} {
+  fail "FLOW_HOME is not set, so the flow's cell views cannot be found"
+  finish
+}
+source flow/platform.tcl
+set libraries [concat $cell_lib($corner) \
+  [sram_views {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} $corner]]
 set top_netlist [setting FLAT_TOP_NETLIST build/signoff/lde_top/layout/final.v]
 set vote_netlist [setting FLAT_VOTE_NETLIST build/signoff/lde_vote/layout/final.v]
 set top_spef [setting FLAT_TOP_PARASITICS build/signoff/lde_top/parasitics]/$library_corner.spef
@@ -199,6 +203,20 @@ if {!$no_spef} {
 # at_mean_arrival puts the port budgets on the built tree only when it is
 # told that the tree exists.
 set ::clock_tree_built 1
+
+# Port delays that count from a reference pin
+# Only these move with the reference, so we note them as the SDC sets them.
+set referenced {}
+foreach command {set_input_delay_cmd set_output_delay_cmd} {
+  rename ::sta::$command ::sta::flat_$command
+  proc ::sta::$command {pin args} [format {
+    if {[lindex $args 3] ne "NULL"} {
+      dict set ::referenced $pin 1
+    }
+    ::sta::flat_%s $pin {*}$args
+  } $command]
+}
+
 watched constraints {
   source $top_sdc
 }
@@ -210,6 +228,40 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# Clock gates held open by their test enable
+# OpenSTA finds a gate's output from its clock and enable pins alone and
+# ignores SCE. Where SCE is held at 1 the cell passes the clock whatever GATE
+# is, so we hold GATE at 1 as well. In shift this reopens the east skid gate
+# of g_part[3], which the tie on its vout_ready would otherwise stop, and its
+# 20 scan flops are timed.
+set opened {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
+  set name [get_full_name $cell]
+  if {[sta::pin_sim_logic_value [get_pins $name/SCE]] eq "1" &&
+      [sta::pin_sim_logic_value [get_pins $name/GCLK]] in {0 1}} {
+    lappend opened $name
+  }
+}
+# Each override draws warning 1521 for the propagated value that it
+# replaces, here and again in check_setup.
+proc override_warning {line} {
+  return [expr {[regexp {^Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin (\S+)/GATE\.$} $line -> name] &&
+    $name in $::opened}]
+}
+if {[llength $opened]} {
+  set text [captured {
+    foreach name $opened {
+      set_case_analysis 1 [get_pins $name/GATE]
+    }
+  }]
+  foreach line [split [string trim $text] \n] {
+    if {$line ne "" && ![override_warning $line]} {
+      fail "opening the clock gates: $line"
+    }
+  }
+  puts "Clock gates opened by SCE: [join $opened {, }]"
+}
 
 # Annotation
 # Only loaded nets count. An unused input bit (axil_araddr[0], say) has no
@@ -269,15 +321,124 @@ if {!$no_spef} {
 }
 
 # Constraint coverage
+# An unconstrained endpoint passes only when every startpoint in its fan-in
+# is a constant or a register behind a clock gate whose enable the constants
+# hold low, because its data then never changes. In func and mbist the tie on
+# vout_ready of g_part[3] stops the east skid gate, and the scan inputs
+# behind those 20 flops are such endpoints. A clock stopped in any other way,
+# at its port for example, still fails.
+proc leaf_driver {pin} {
+  set found ""
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {![$other is_hierarchical] && ![$other is_top_level_port] && [$other is_driver]} {
+      set found $other
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+# The clock gate that drives a clock pin through buffers and inverters
+proc gate_behind {pin} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [leaf_driver $pin]
+    if {$driver eq ""} {
+      return ""
+    }
+    set instance [$driver instance]
+    if {[string match sg13g2_slgcp_* [get_name [$instance cell]]]} {
+      return [get_full_name $instance]
+    }
+    set inputs {}
+    set pins [$instance pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_load]} {
+        lappend inputs $other
+      }
+    }
+    $pins finish
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc stopped_register {pin} {
+  set clock_pin ""
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set clock_pin [$edge from_pin]
+    }
+  }
+  $edges finish
+  if {$clock_pin eq "" || [sta::pin_sim_logic_value $clock_pin] ni {0 1}} {
+    return 0
+  }
+  set gate [gate_behind $clock_pin]
+  return [expr {$gate ne "" && [sta::pin_sim_logic_value [get_pins $gate/GATE]] eq "0"}]
+}
+
+proc stopped_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -flat -startpoints_only]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {[sta::pin_sim_logic_value $start] ni {0 1} && ![stopped_register $start]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set text [captured {check_setup -verbose}]
 write_text check_setup.rpt $text
 set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
-figure unconstrained $unconstrained
+set unconstrained_pins {}
+set section ""
 foreach line [split $text \n] {
-  if {[regexp {^Warning} $line]} {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoint} $line -> unconstrained]} {
+    set section unconstrained
+  } elseif {[override_warning $line]} {
+    set section ""
+  } elseif {[regexp {^Warning} $line]} {
+    set section other
     fail "check_setup: $line"
+  } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend unconstrained_pins $name
   }
+}
+if {[llength $unconstrained_pins] != $unconstrained} {
+  fail "check_setup gave $unconstrained unconstrained endpoints and listed [llength $unconstrained_pins]; see $out/check_setup.rpt"
+}
+set stopped {}
+set open {}
+foreach name $unconstrained_pins {
+  if {[stopped_endpoint $name]} {
+    lappend stopped $name
+  } else {
+    lappend open $name
+  }
+}
+write_text stopped.txt [join [concat $stopped {{}}] \n]
+figure unconstrained [llength $open]
+figure stopped [llength $stopped]
+if {[llength $stopped]} {
+  puts "note: [llength $stopped] unconstrained endpoints are fed only by registers behind a clock gate held off; see $out/stopped.txt"
+}
+if {[llength $open]} {
+  fail "check_setup: [llength $open] unconstrained endpoints, the first [lindex $open 0]; see $out/check_setup.rpt"
 }
 if {[string trim $text] ne "" && ![regexp {^Warning} [string trim $text]]} {
   fail "check_setup printed lines that were not understood; see $out/check_setup.rpt"
@@ -333,11 +494,78 @@ if {[dict get $counts clock_checks]} {
   fail "[dict get $counts clock_checks] pulse width or period violations; see $out/clock_checks.rpt"
 }
 
+# Electrical limits
+# Antenna diodes count as capacitance and not as fanout, as in sign-off, so
+# each fanout violation is counted again without loads on cells whose view
+# has no output. The timer counts a diode as a load, and the top's diodes put
+# 52 of them on one net of run T7.
+proc has_output {instance} {
+  if {[$instance liberty_cell] eq "NULL"} {
+    return 1
+  }
+  set found 0
+  set ports [[$instance cell] port_iterator]
+  while {[$ports has_next]} {
+    set view [[$ports next] liberty_port]
+    if {$view ne "NULL" && [sta::liberty_port_direction $view] in {output tristate bidirect}} {
+      set found 1
+    }
+  }
+  $ports finish
+  return $found
+}
+
+proc fanout_without_diodes {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ![$other is_hierarchical] && [$other is_load] &&
+        ([$other is_top_level_port] || [has_output [$other instance]])} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
 set text [captured {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
 write_text limits.rpt $text
-figure limits [regexp -all {VIOLATED} $text]
-if {[dict get $counts limits]} {
-  fail "[dict get $counts limits] slew, capacitance or fanout violations; see $out/limits.rpt"
+set section ""
+set limit_count 0
+set file [open $out/fanout.tsv w]
+puts $file [join {pin limit fanout fanout_without_diodes} \t]
+foreach line [split $text \n] {
+  if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
+    continue
+  }
+  if {![regexp {VIOLATED} $line]} {
+    continue
+  }
+  if {$section ne "fanout"} {
+    incr limit_count
+    continue
+  }
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name limit fanout]} {
+    fail "fanout line not understood: $line"
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  if {$pin eq ""} {
+    fail "fanout violation on $name, which was not found"
+    continue
+  }
+  set loads [fanout_without_diodes $pin]
+  puts $file [join [list $name $limit $fanout $loads] \t]
+  incr limit_count [expr {$loads > $limit}]
+}
+close $file
+figure limits $limit_count
+if {$limit_count} {
+  fail "$limit_count slew, capacitance or fanout violations; see $out/limits.rpt and $out/fanout.tsv"
 }
 
 # Worst paths
@@ -348,7 +576,7 @@ report_checks -path_delay min -group_path_count $path_count -endpoint_path_count
   -fields $fields -digits 3 > $out/hold.rpt
 
 # Clock arrival by level
-# The helper's mean in the SDC takes every register that the timer sees. Flat,
+# The mean of at_mean_arrival in the SDC takes every register that the timer sees. Flat,
 # that is the partitions' flops and the SRAMs as well, while the top's own
 # sign-off reads the partitions and SRAMs as macros and takes the top's flops
 # alone. We measure both and move each port path by the difference below.
@@ -420,19 +648,40 @@ proc port_clock {port direction} {
 }
 
 set file [open $out/ports.tsv w]
-puts $file [join {port direction clock offset_ns setup_ns hold_ns setup_at_top_ns hold_at_top_ns} \t]
+puts $file [join {port direction clock offset_ns setup_ns hold_ns setup_at_top_ns hold_at_top_ns note} \t]
 set port_setup 1e30
 set port_hold 1e30
 foreach {direction ports sign} [list input [all_inputs] 1 output [all_outputs] -1] {
   foreach port $ports {
     set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+
+    # Ports without a budget
+    # A clock port's slack is that of every path that it clocks, which the
+    # slack check already holds. A port held at a constant starts or ends no
+    # path, yet the timer still gives an input a slack from its delay
+    # (scan_en read -10.752 ns in func on run T7), so both are listed and
+    # skipped.
+    if {[sta::is_clock $pin]} {
+      puts $file [join [list $name $direction - - - - - - "clock port"] \t]
+      continue
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      puts $file [join [list $name $direction - - - - - - "held at $value"] \t]
+      continue
+    }
+
     set setup [get_property $port slack_max]
     set hold [get_property $port slack_min]
     if {![finite $setup] && ![finite $hold]} {
       continue
     }
     set clock [port_clock $port $direction]
-    set offset [expr {[dict exists $offsets $clock] ? [sta::time_sta_ui [dict get $offsets $clock]] : 0.0}]
+    set offset 0.0
+    if {[dict exists $referenced $pin] && [dict exists $offsets $clock]} {
+      set offset [sta::time_sta_ui [dict get $offsets $clock]]
+    }
     set row [list $name $direction $clock [format %.3f $offset] [slack_text $setup] [slack_text $hold]]
     if {[finite $setup]} {
       set setup [expr {$setup + $sign * $offset}]
@@ -442,7 +691,7 @@ foreach {direction ports sign} [list input [all_inputs] 1 output [all_outputs] -
       set hold [expr {$hold - $sign * $offset}]
       set port_hold [expr {min($port_hold, $hold)}]
     }
-    lappend row [slack_text $setup] [slack_text $hold]
+    lappend row [slack_text $setup] [slack_text $hold] -
     puts $file [join $row \t]
   }
 }

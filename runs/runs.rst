@@ -30,6 +30,8 @@ R3     lde_vote  ECO,       8026c8e     -0.353    n/a       +0.052     0        
                  sign-off
 R4     lde_vote  ECO,       c2c7376     -0.365    n/a       +0.052     0         0        551,215           route_partition.rst
                  sign-off
+R5     lde_vote  ECO,       eba56f6     +0.052    n/a       +0.047     0         0        552,837          route_partition.rst
+                 sign-off
 T4     lde_top   CTS        45f9243     -2.85     -565.4    +0.012     not run   not run  n/a              cts_route_top.rst
 T5     lde_top   global     c2c7376     -6.79     -799.9    -2.13      7,541     not run  n/a              cts_route_top.rst
                  route

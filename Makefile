@@ -28,7 +28,7 @@ FORCE:
 .PHONY: FORCE all vote top signoff handoff ci ci-model ci-bench ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
   vote-check vote-early \
-  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish top-check top-early clean-vote clean-top
+  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
 
 all: vote top
 vote: vote-finish vote-abstract
@@ -155,6 +155,7 @@ top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-fix: $(TOP)/5_4_fix.odb
 top-finish: $(TOP)/6_final.gds
 
 $(TOP)/cts.stamp: flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(TOP_SETTINGS) FORCE
@@ -184,10 +185,19 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/eco.stamp
 	CHECKPOINT=5_2_route $(call openroad_stage,lde_top,flow/extract.tcl,extract)
 	$(call openroad_stage,lde_top,flow/eco.tcl,eco)
 
+# Last fixes to sign-off's functional constraints, on the ECO's extracted
+# parasitics
+$(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(TOP)/fix.stamp
+	CHECKPOINT=5_3_eco $(call openroad_stage,lde_top,flow/extract.tcl,extract_eco)
+	$(call openroad_stage,lde_top,flow/eco_fix.tcl,eco_fix)
+
 $(TOP)/finish.stamp: flow/finish.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/6_final.gds: $(TOP)/5_3_eco.odb $(TOP)/finish.stamp
+$(TOP)/6_final.gds: $(TOP)/5_4_fix.odb $(TOP)/finish.stamp
 	$(call openroad_stage,lde_top,flow/finish.tcl,finish)
 
 top-check: $(TOP)/4_place.odb

@@ -2,7 +2,10 @@
 
 source flow/open.tcl
 set ::clock_tree_built 1
-open_checkpoint 5_3_eco
+if {![info exists finish_from]} {
+  set finish_from 5_3_eco
+}
+open_checkpoint $finish_from
 set_thread_count 4
 
 # Fill

@@ -35,6 +35,12 @@ lef = "$partition/abstract/lde_vote.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/abstract/lde_vote_slow.lib", typical = "$partition/abstract/lde_vote_typ.lib", fast = "$partition/abstract/lde_vote_fast.lib" }
 
+# The kit's main DRC rules. Its extra rule groups are left out, as a release
+# of over 10,000 cells leaves them out: on this 7.7 x 1.1 mm top two of them
+# had not finished after more than five hours (run T6).
+[decks]
+extra_rules = false
+
 # The ten TopMetal2 taps where the chip's ring drops in, as the grid script
 # draws them for the current outline (build/lde_top/reports/taps.txt)
 [power]

@@ -1,0 +1,216 @@
+# Last fixes on the routed database, timed as sign-off's functional mode
+
+source flow/open.tcl
+set ::clock_tree_built 1
+set from 5_3_eco
+
+# Sign-off's functional constraints
+# The flow's own SDC leaves scan_en free, so its worst paths are scan_en
+# into the tck registers, which sign-off times only in shift at 50 ns. They
+# would take the repair's whole effort here.
+read_db $out/$from.odb
+read_views
+source $platform_dir/setRC.tcl
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+avoid_cells
+file mkdir $out/reports
+
+proc report_corners {title} {
+  puts "$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "  %-4s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check $worst $total]
+    }
+  }
+}
+
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Nets of every instance that is new, moved or resized
+proc changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Guides of the routed database, kept in memory by the incremental router
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/reports/congestion_fix.rpt
+global_route -start_incremental
+set before [instance_state]
+set block [ord::get_db_block]
+
+# Diodes on input port nets
+# A port buffer that the ECO adds takes the port's loads, but the diodes
+# stayed on the port's side, so test_mode ran 6 mm to the partitions' edge
+# diodes behind a buf_4 (5.6 ns of slew). Diodes away from the port move to
+# the buffer's output, beside the pins that they protect.
+set moved_diodes 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set buffers {}
+  set diodes {}
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] eq $antenna_diode} {
+      lappend diodes $pin
+    } else {
+      lappend buffers $pin
+    }
+  }
+  if {[llength $buffers] != 1 || ![string match sg13g2_buf_* [[[[lindex $buffers 0] getInst] getMaster] getName]]} continue
+  set inner [[[[lindex $buffers 0] getInst] findITerm X] getNet]
+  set box [$port getBBox]
+  foreach pin $diodes {
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < $eco_fix_port_reach * 1000} continue
+    $pin disconnect
+    $pin connect $inner
+    incr moved_diodes
+  }
+}
+puts "ECO fix: $moved_diodes diodes moved from input port nets to their buffers' outputs"
+
+# Long clock leaves
+# The tree builder clustered a few registers by the south edge with others
+# along the north strip, and the clock pins at the far end of those leaves
+# break the 150 ps slew limit at the typical corner. A buffer halfway to
+# the far registers drives them.
+set split_clocks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_fix_clock_reach * 1000} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} continue
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2000.0}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2000.0}]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[sta::sta_to_db_pin $pin] in $far} {
+      lappend loads $pin
+    }
+  }
+  incr split_clocks
+  insert_buffer -buffer_cell $eco_fix_clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list $x $y] -buffer_name clk_split_$split_clocks -net_name clk_split_${split_clocks}_net
+  puts "ECO fix: [$net getName] splits [llength $far] far pins to clk_split_$split_clocks at ($x, $y)"
+}
+
+# Parasitics
+# Nets that the fixes change take Steiner estimates at the extraction's
+# corner factors, every other net its extracted parasitics.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scene [sta::find_scene $corner]
+  set resistance [est::wire_signal_resistance $scene]
+  set capacitance [expr {[est::wire_signal_capacitance $scene] * $scale}]
+  est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+  est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    set resistance [est::layer_resistance $layer $scene]
+    set capacitance [expr {[est::layer_capacitance $layer $scene] * $scale}]
+    est::set_layer_rc_cmd $layer $scene $resistance $capacitance
+  }
+}
+estimate_parasitics -placement
+read_spef -corner slow $out/${from}_slow.spef
+read_spef -corner fast $out/${from}_fast.spef
+foreach name [dict keys [changed_nets $before]] {
+  est::estimate_parasitic_net [get_nets $name]
+}
+report_corners "Routed, extracted, functional mode"
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/reports/fix_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out/reports/fix_hold_before.txt
+report_check_types -max_slew -max_capacitance -violators -scenes slow > $out/reports/fix_electrical_before.txt
+
+# Repair
+# Port nets keep their buffers beside the ports. Setup is repaired by sizing
+# alone, which changes no connection. The ECO's repair worked to the flow's
+# SDC, whose worst paths left out the clock-gate enables.
+set port_nets {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -setup_margin $eco_fix_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_fix_hold_margin
+unset_dont_touch [get_nets $port_nets]
+report_corners "Repaired, extracted and estimated"
+
+# Placement
+# Cells that the fixes left alone stay where they are.
+set after [instance_state]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+
+# Routing of the changed nets
+set touched [changed_nets $before]
+foreach {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO fix: [expr {[llength [$block getInsts]] - [dict size $before]}] new instances, [dict size $touched] nets to route again"
+detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_round 0
+while {[check_antennas] && $antenna_round < $antenna_iterations} {
+  repair_antennas $antenna_diode
+  detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_round
+}
+check_antennas -report_file $out/reports/fix_antenna.rpt
+global_connect
+save_checkpoint 5_4_fix

@@ -42,6 +42,8 @@ T7     lde_top   global     eec33ae     -1.604    -134.8    -0.124     0        
                  route
 T7     lde_top   routed,    eec33ae     +1.065    n/a       -0.512     0         not run  n/a              clock_trunk_top.rst
                  extracted
+T8     lde_top   fix,       0caa3ac     +0.075    n/a       -0.029     0         0        533,733          fix_top.rst
+                 sign-off
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from

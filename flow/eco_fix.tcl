@@ -97,8 +97,9 @@ puts "ECO fix: $moved_diodes diodes moved from input port nets to their buffers'
 # Long clock leaves
 # The tree builder clustered a few registers by the south edge with others
 # along the north strip, and the clock pins at the far end of those leaves
-# break the 150 ps slew limit at the typical corner. A buffer halfway to
-# the far registers drives them.
+# break the 150 ps slew limit at the typical corner. A buffer beside the far
+# registers drives them. Halfway, it fell over a partition and the
+# legalizer moved it back to the strip (run T8).
 set split_clocks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
@@ -118,8 +119,8 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far]} continue
-  set x [expr {($driver_x + $sum_x / [llength $far]) / 2000.0}]
-  set y [expr {($driver_y + $sum_y / [llength $far]) / 2000.0}]
+  set x [expr {$sum_x / [llength $far] / 1000.0}]
+  set y [expr {$sum_y / [llength $far] / 1000.0}]
   set loads {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[sta::sta_to_db_pin $pin] in $far} {
@@ -171,7 +172,13 @@ foreach port [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
+
+# The repair skips nets under case analysis, but sign-off limits their slew
+# too, and test_mode runs 6 mm to the partitions.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 $held
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -setup_margin $eco_fix_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_fix_hold_margin

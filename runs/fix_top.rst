@@ -38,8 +38,9 @@ Run T8
 T8 ran the fix stage of commit ``0caa3ac`` on T7's ECO database, with the
 partition views of run R5, in 61 minutes at four threads: 44 diodes moved,
 four clock leaves split, 33 buffers for slew and capacitance, five cells
-sized up for setup, 284 hold buffers at an 80 ps margin, 805 nets routed
-again and two diode rounds (8 nets, then 1). Sign-off by groups
+sized up for setup, 366 hold buffers at an 80 ps margin (counted in the
+database; the repair's closing message gave 284), 805 nets routed again
+and two diode rounds (8 nets, then 1). Sign-off by groups
 (``runs/t8/signoff_groups.txt``):
 
 =====================  ==========================  ==========================
@@ -76,3 +77,59 @@ figures are in ``runs/signoff.csv``: setup +0.075 ns, hold -0.029 ns,
 kit's main rules on the top with the partitions as black boxes, each
 passed in its own run (R5, with the extra rules), and density was not
 checked. The kit's extra rule groups were not run at the top.
+
+Run T9
+------
+
+T9 ran the fix stage of commit ``0f061df`` on the same ECO database. The
+split buffer now goes to the centroid of the far registers, the repair of
+slew and capacitance runs with ``scan_en`` and ``test_mode`` released from
+case analysis, and hold takes a 120 ps margin. In 57 minutes at four
+threads: 44 diodes moved, four clock leaves split (the south one with its
+buffer at y = 39 um, beside its registers), 42 buffers for slew and
+capacitance, five cells sized up, 1,040 hold buffers (the repair's closing
+message gave 88), 2,161 nets routed again and one diode round (15 nets).
+Sign-off by groups (``runs/t9/signoff_groups.txt``):
+
+=====================  ==========================  ==========================
+Check                  T8                          T9
+=====================  ==========================  ==========================
+setup, slow            pass                        -0.030 ns, 1 endpoint
+hold, fast             -0.029 ns, 2 endpoints      -0.019 ns, 1 endpoint
+clock-pin slew, typ    318 ps at 3 pins            191 ps at 2 pins
+electrical             14 slew pins                pass
+routing, antenna       pass                        pass
+=====================  ==========================  ==========================
+
+What is left, and what we expect to fix it:
+
+* The setup miss (``u_regs.staged_hit`` into ``core_read_data[12]``) came
+  with the hold buffers of the larger margin. The hold repair keeps no
+  setup margin of its own.
+* The hold miss is the same AXI input path. The wider margin took it from
+  -29 to -19 ps but did not remove the cause: the fix session's port
+  budgets should count from the register that sign-off picks at the fast
+  corner, which a session with one corner loaded can give.
+* The two slow clock pins are the near end of the split north-strip leaf
+  (``g_part[0].u_stage.vote_idle`` at 768 um and ``bank_bist_fail[3]`` at
+  565 um from their buffer, which also drives the split buffer 1,033 um
+  away). Splitting at a shorter reach, or driving the split buffer from
+  the leaf's tap, would take them too.
+
+The whole sign-off run of T9 (``signoff run signoff/lde_top.toml -j 8
+--record``, 44 minutes, ``runs/t9/signoff_whole.txt``) ends in SIGNOFF OPEN:
+27 checks pass, and slack, clocks and mutants are open on their pending
+rows. Its figures replace T8's in ``runs/signoff.csv``: setup -0.030 ns,
+hold -0.019 ns, 136.4 mW on the virus frame (18.9 mW in the top's clock),
+544,979 um2 of cells, port registers within 0.316 ns of the mean arrival,
+drop 0.40% on VDD and 0.44% on VSS. With MBIST on all macros the top draws
+124.7 mW and drops 0.41% and 0.39% (``runs/t9/mbist_power_ir.txt``).
+
+Flat timing of T9 with R5's partitions (``runs/t9/flat_timing.txt``) finds
+the top's two misses at the same figures, the slew of four pins on
+``g_part[3]``'s read-back nets, and the reset in scan shift
+(``runs/flat_timing.rst``). Scan shift and netlist MBIST pass on the T9
+and R5 netlists (scan shift reads the top's chain report in shifts,
+``reports/scan_chains_shifts.txt``, since T7 was placed before the flow's
+report counted a falling-edge head as no shift), the level measures pass, and the TopMetal2 spacing check
+finds no violation in T9's GDS.

@@ -44,6 +44,8 @@ T7     lde_top   routed,    eec33ae     +1.065    n/a       -0.512     0        
                  extracted
 T8     lde_top   fix,       0caa3ac     +0.075    n/a       -0.029     0         0        533,733          fix_top.rst
                  sign-off
+T9     lde_top   fix,       0f061df     -0.030    n/a       -0.019     0         0        544,979          fix_top.rst
+                 sign-off
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from

@@ -12,7 +12,7 @@ the top (`lde_top`) sends the 16 strongest lines east. An AXI4-Lite port
 loads the weights, thresholds and angle tables, and a memory BIST
 controller tests all 17 SRAMs, started over AXI4-Lite or JTAG.
 
-![lde_top routed, run T7: the west zone with the line buffer, then the four partitions](runs/lde_top_routed.png)
+![lde_top routed, run T9: the west zone with the line buffer, then the four partitions](runs/lde_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst`, `doc/verification.rst`,
@@ -23,46 +23,40 @@ verification, the project's own checks after layout and the review cases.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS with the
-project's flow and the sign-off command has run on both. The partition
-misses only setup at the slow corner (about -0.36 ns on 20 endpoints) and
-one antenna net (run R4). The top (run T7) now has its own clock trunk and
-a power grid on the partitions' pins, and passes routing, antennas, the
-grid, placement, static drop, the port-register window, gate-level runs,
-equivalence, the RTL match, structure and crossings. It misses setup on
-four clock-gate enables (-0.35 ns), hold by up to 36 ps on ten endpoints,
-the clock-pin slew at ten pins and the slew at two partition-edge diodes.
-LVS of T7 is clean, and its DRC run did not end in this pass. Figures below are from
-the sign-off runs named beside them: the partition's database of run R4,
-whose ECO ran the flow of commit `c2c7376` less its last estimate change,
-and the top's of run T7, built with the flow of commit `eec33ae` through
-detailed route, with the ECO and finishing of `eba56f6` (its output ports'
-net names corrected by the same change to the ECO), and judged by groups
-with the constraints of the commit that carries this README
-(`runs/clock_trunk_top.rst`).
+project's flow, and each has had a whole sign-off run. The partition (run
+R5) ends in SIGNOFF PASS. The top (run T9) ends in SIGNOFF OPEN: it passes
+27 checks, DRC and LVS among them, and misses setup by 30 ps and hold by
+19 ps on one endpoint each, the clock-pin slew at two pins, and the mutant
+bar by one mutant. Figures below come from those whole runs, recorded in
+`runs/signoff.csv`: R5 is the partition's ECO of commit `eba56f6`
+(`runs/route_partition.rst`), and T9 is the top of run T7 (flow of commit
+`eec33ae` through detailed route, ECO of `eba56f6`) with the fix stage of
+commit `0f061df` (`runs/fix_top.rst`), judged with the constraints and
+sign-off settings of that commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` -0.365 ns; `lde_top` -0.347 ns (4 endpoints) | sign-off `slack`, runs R4, T7 |
-| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.052 ns; `lde_top` -0.036 ns (10 endpoints, fast) | sign-off `slack`, runs R4, T7 |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.187 ns; `lde_top` 0.315 ns | sign-off `clocks`, runs R4, T7 |
-| Clock-pin slew, typical corner | 150 ps | `lde_vote` passes; `lde_top` 217 ps at 10 pins | sign-off `clocks`, runs R4, T7 |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.058%; `lde_top` 0.40% on VDD and 0.44% on VSS, with each partition's 25.7 mW | sign-off `ir`, runs R4, T7 |
-| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.059%; `lde_top` 0.41% on VDD and 0.39% on VSS (124.6 mW) | sign-off `ir`, MBIST workload, runs R4, T7 |
-| Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.2 mW with the partitions (18.9 mW of it in the top's clock) | sign-off `power` |
-| Routing, antennas | clean | `lde_vote` 0 router violations, 1 antenna net; `lde_top` clean | sign-off, runs R4, T7 |
-| DRC and LVS of the kit's decks | clean | `lde_vote` DRC and LVS clean; `lde_top` LVS clean, DRC not finished on T7 | sign-off `drc`, `lvs`, runs R4, T7 |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels | sign-off, runs R4, T7 |
-| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | top bench `test=virus` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.052 ns; `lde_top` -0.030 ns (1 endpoint) | sign-off `slack`, runs R5, T9 |
+| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.047 ns; `lde_top` -0.019 ns (1 endpoint, fast) | sign-off `slack`, runs R5, T9 |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.114 ns; `lde_top` 0.316 ns | sign-off `clocks`, runs R5, T9 |
+| Clock-pin slew, typical corner | 150 ps | `lde_vote` 73 ps; `lde_top` 191 ps at 2 pins | sign-off `clocks`, runs R5, T9 |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.058%; `lde_top` 0.40% on VDD and 0.44% on VSS, with each partition's 25.7 mW | sign-off `ir`, runs R5, T9 |
+| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.059% (21.7 mW); `lde_top` 0.41% on VDD and 0.39% on VSS (124.7 mW) | sign-off `ir`, MBIST workload, runs R5, T9 |
+| Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.4 mW with the partitions (18.9 mW of it in the top's clock) | sign-off `power`, runs R5, T9 |
+| Routing, antennas, electrical limits | clean | clean at both levels | sign-off, runs R5, T9 |
+| DRC and LVS of the kit's decks | clean | clean at both levels; the top's DRC without the kit's extra rules | sign-off `drc`, `lvs`, runs R5, T9 |
+| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels | sign-off, runs R5, T9 |
+| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T9 |
 | `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,095 after synthesis | sign-off `size` |
 | `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,499 after synthesis | sign-off `size` |
 | Partition outline, starting utilization | about 1.6:1, 52% | 1.656 x 0.953 mm (1.74:1), 52.3% | run P3 |
 | Top outline | about 6.7 x 1.0 mm | 7.714 x 1.119 mm | run P4 |
 | Coverage, lines and branches | 90% | `lde_vote` 100% and 100% (one excluded arm); `lde_top` 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 25 of 30, 16 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R4 and T7 netlists) | `tests/scan_shift` |
-| MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R4 and T7 netlists | `tests/netlist_mbist` |
-| Flat timing of both levels | no violation | fails: setup -0.719 ns (slow), hold -0.083 ns (fast), shift setup -3.378 ns, T7 with R4 | `scripts/flat_timing.sh` |
-| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation (8 shapes at the top, none in the partition) | `scripts/tm2_spacing.py` |
+| Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R5 and T9 netlists) | `tests/scan_shift` |
+| MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R5 and T9 netlists | `tests/netlist_mbist` |
+| Flat timing of both levels | no violation | fails: shift setup -3.397 ns (reset), slew at 4 boundary pins, and the top's own -0.030 and -0.019 ns, T9 with R5 | `scripts/flat_timing.sh` |
+| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the T9 and R5 GDS | `scripts/tm2_spacing.py` |
 | No unknown control output after reset | none | none, RTL and synthesized netlists | `tests/xprop` |
 
 ## RTL freeze
@@ -82,38 +76,54 @@ Closed:
 * Self-checking testbenches of both levels from the specification, at
   100% of lines and branches.
 * Constraints by mode; the flow through synthesis, floorplan, grid,
-  placement with scan, clock tree, global and detailed routing, ECO,
-  finishing and GDS, for both levels (`make vote-finish`, `make
-  top-finish`), the partition's timing views from its routed database, and
-  `make signoff` and `make handoff`.
-* The partition passes every sign-off check but setup, antenna and the
-  record of its figures (run R4, `runs/route_partition.rst`).
+  placement with scan, clock tree, global and detailed routing, ECO, the
+  top's fix stage, finishing and GDS, for both levels (`make vote-finish`,
+  `make top-finish`), the partition's timing views from its routed
+  database, and `make signoff` and `make handoff`.
+* The partition passes the whole sign-off (run R5, SIGNOFF PASS,
+  `runs/route_partition.rst`).
 * The top's own clock trunk with balanced groups and clock gates, its grid
-  on the partitions' pins with both buses reached from every strap, and
-  its ECO on extracted parasitics (run T7, `runs/clock_trunk_top.rst`).
+  on the partitions' pins with both buses reached from every strap, its ECO
+  on extracted parasitics (`runs/clock_trunk_top.rst`), and a fix stage
+  timed to sign-off's functional mode (`runs/fix_top.rst`).
+* A whole sign-off run of the top, with DRC and LVS clean
+  (`runs/signoff.csv`).
 * Own checks after layout: flat timing, scan shift, netlist MBIST,
   TopMetal2 spacing, level measures and drop maps (`doc/own_checks.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-* Partition setup at the slow corner, in the sorted list's entry update
-  (`u_topk`), and one antenna net on a BIST address (run R4). The ECO run
-  R5 clears both in sign-off's slack and antenna groups (setup +0.052 ns,
-  hold +0.047 ns), but its whole run, and the top with its views, are not
-  done yet (`runs/route_partition.rst`).
-* Flat timing of T7 with R4's partitions misses where the top's own
-  sign-off passes (setup -0.72 ns, hold -0.08 ns, shift setup -3.38 ns);
-  those paths were not analysed in this pass.
-* The top's setup on four clock-gate enables: the per-gate balancing puts
-  each gate's clock ahead of its registers by the tree that it drives, and
-  the ECO did not repair the enable paths. Hold misses by up to 36 ps on
-  ten endpoints after the ECO's hold repair (run T7).
-* Clock-pin slew at ten pins of the top at the typical corner (217 ps for
-  150 ps) and the slew at two partition-edge diodes on long nets (run T7).
-* DRC of the top on T7's GDS did not end in this pass. On T6's GDS the
-  deck found the outer-bus taps off the 5 nm grid (fixed for T7).
-* No whole sign-off run of the top yet: T7 was judged by groups, so its
-  figures are not in `runs/signoff.csv`.
+* The top's setup on one endpoint (`u_regs.staged_hit` into
+  `core_read_data[12]`, -0.030 ns), which the fix stage's hold buffers
+  took from its margin, and hold on one AXI input (`axil_araddr[7]`,
+  -0.019 ns), whose budget the fix session counts from another register
+  than sign-off (run T9, `runs/fix_top.rst`).
+* Clock-pin slew at two pins of the top at the typical corner (191 ps for
+  150 ps), at the near end of a north-strip leaf whose far registers the
+  fix stage moved to a buffer of their own (run T9).
+* Five top mutants survive, so the top catches 25 of 30 against a bar of
+  26. Each was checked against the specification, and none changes what
+  it defines at the ports (`runs/mutants.rst`).
+* Flat timing fails where neither level's sign-off looks. In scan shift
+  `rst_n` reaches the flops' asynchronous clears after about 11.5 ns
+  against the one-period bound of 8.47 ns: the top's reset tree in test
+  mode takes about 6 ns and the partition's, behind its bypass, about
+  5.4 ns through nine `buf_1` stages, and the partition's view is written
+  with the bypass off. A few nets that cross a partition edge also break
+  the slew limit flat (`runs/flat_timing.rst`).
+
+Weaknesses and items not checked:
+
+* The top's DRC runs the kit's main rules only, as a release of over
+  10,000 cells does; its extra rule groups ran over five hours on T6 and
+  were not run at the top. Density was not checked at either level, and
+  no metal fill is drawn.
+* A core reset during an MBIST run trips the SRAM wrapper's assertion on
+  the unchanged RTL (the reset clears `BIST_EN` together with the command
+  enables), so no bench run resets in the middle of MBIST traffic.
+* The fix stage's port budgets come from a session with both corners
+  loaded, so its hold figure on input ports differs from sign-off's by
+  about 0.1 ns.
 * The top's clock reaches its registers at about 6.2 ns at the slow corner
   through a 24-stage trunk; the balance holds both corners within about
   0.3 ns, but the latency costs clock power (18.9 mW) and OCV margin.
@@ -122,12 +132,12 @@ Open, each in `signoff/pending` with its figure:
 * Each partition's power enters the top's drop as a figure from its own
   run, since its view carries none.
 * The flow's stamps hash whole files, so a change to a shared script or a
-  level's settings marks every stage of that level as stale. Runs R4 and
-  T7 were run stage by stage by hand from the committed scripts named
-  above, not by one `make` from a clean checkout.
+  level's settings marks every stage of that level as stale. Runs R5 and
+  T9 were run stage by stage by hand from the committed scripts named
+  above, not by one `make` from a clean checkout. The ECO still leaves
+  diodes on input port nets, which the fix stage moves.
 * The partition is 80% over its cell estimate and its outline is larger
   than planned (`runs/synthesis_lanes.rst`).
-* Five top mutants survive (`runs/mutants.rst`).
 
 ## Building and testing
 

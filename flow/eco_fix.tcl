@@ -106,19 +106,27 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $eco_fix_clock_reach * 1000} continue
+
+  # Pins past half the reach go with the far ones, since in run T9 those
+  # left behind on the long wire still missed the limit.
   set far {}
   set sum_x 0
   set sum_y 0
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     lassign [$pin getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_fix_clock_reach * 1000} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_fix_clock_reach * 500} {
       lappend far $pin
       incr sum_x $x
       incr sum_y $y
     }
   }
-  if {![llength $far]} continue
   set x [expr {$sum_x / [llength $far] / 1000.0}]
   set y [expr {$sum_y / [llength $far] / 1000.0}]
   set loads {}
@@ -181,7 +189,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $held
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -setup_margin $eco_fix_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_fix_hold_margin
+repair_timing -hold -hold_margin $eco_fix_hold_margin -setup_margin $eco_fix_setup_margin
 unset_dont_touch [get_nets $port_nets]
 report_corners "Repaired, extracted and estimated"
 

@@ -133,3 +133,44 @@ and R5 netlists (scan shift reads the top's chain report in shifts,
 ``reports/scan_chains_shifts.txt``, since T7 was placed before the flow's
 report counted a falling-edge head as no shift), the level measures pass, and the TopMetal2 spacing check
 finds no violation in T9's GDS.
+
+Run T10
+-------
+
+T10 ran the fix stage of commit ``65e10d5`` on the same ECO database, at
+six threads. A leaf longer than the 900 um reach now moves every pin past
+half of it to the split buffer, hold buffers keep the 0.1 ns setup margin,
+and hold takes a 150 ps margin. In 52 minutes: four clock leaves split
+(4, 5, 2 and 3 pins), 42 buffers for slew and capacitance, five cells sized
+up, 1,791 hold buffers (the repair's closing message gave 22), 3,650 nets
+routed again and one diode round (18 nets). Sign-off by groups
+(``runs/t10/signoff_groups.txt``):
+
+=====================  ==========================  ==========================
+Check                  T9                          T10
+=====================  ==========================  ==========================
+setup, slow            -0.030 ns, 1 endpoint       pass
+hold, fast             -0.019 ns, 1 endpoint       -0.047 ns, 1 endpoint
+clock-pin slew, typ    191 ps at 2 pins            pass
+electrical             pass                        pass
+routing, antenna       pass                        pass
+=====================  ==========================  ==========================
+
+The one hold miss is again ``axil_araddr[7]`` into ``u_axil.ar_addr[7]``.
+The wider margin did not reach it, so the margin is not the cure: the fix
+session has to count the input budgets from the register that sign-off
+picks at the fast corner.
+
+The whole sign-off run of T10 (``signoff run signoff/lde_top.toml -j 12
+--record``, 38 minutes, ``runs/t10/signoff_whole.txt``) ends in SIGNOFF
+OPEN: 28 checks pass, and slack (the hold endpoint above) and mutants are
+open on their pending rows. Its figures replace T9's in
+``runs/signoff.csv``: setup +0.030 ns, hold -0.047 ns,
+136.5 mW on the virus frame, 557,275 um2 of cells, port registers
+within 0.321 ns of the mean arrival, drop 0.40% on VDD and 0.44% on VSS.
+Flat timing of T10 with R5 (``runs/t10/flat_timing.txt``) finds the hold
+miss at the same figure, the four boundary slew pins and the reset in scan
+shift. Scan shift and netlist MBIST pass on the T10 and R5 netlists, and
+the TopMetal2 spacing check finds no violation in T10's GDS, and the level
+measures pass. The MBIST
+power and drop figures are T9's, which were not run again on T10.

@@ -46,6 +46,8 @@ T8     lde_top   fix,       0caa3ac     +0.075    n/a       -0.029     0        
                  sign-off
 T9     lde_top   fix,       0f061df     -0.030    n/a       -0.019     0         0        544,979          fix_top.rst
                  sign-off
+T10    lde_top   fix,       65e10d5     +0.030    n/a       -0.047     0         0        557,275          fix_top.rst
+                 sign-off
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from

@@ -12,7 +12,7 @@ the top (`lde_top`) sends the 16 strongest lines east. An AXI4-Lite port
 loads the weights, thresholds and angle tables, and a memory BIST
 controller tests all 17 SRAMs, started over AXI4-Lite or JTAG.
 
-![lde_top routed, run T9: the west zone with the line buffer, then the four partitions](runs/lde_top_routed.png)
+![lde_top routed, run T10: the west zone with the line buffer, then the four partitions](runs/lde_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst`, `doc/verification.rst`,
@@ -24,39 +24,39 @@ verification, the project's own checks after layout and the review cases.
 
 The design is **not signed off**. Both levels are routed to GDS with the
 project's flow, and each has had a whole sign-off run. The partition (run
-R5) ends in SIGNOFF PASS. The top (run T9) ends in SIGNOFF OPEN: it passes
-27 checks, DRC and LVS among them, and misses setup by 30 ps and hold by
-19 ps on one endpoint each, the clock-pin slew at two pins, and the mutant
-bar by one mutant. Figures below come from those whole runs, recorded in
+R5) ends in SIGNOFF PASS. The top (run T10) ends in SIGNOFF OPEN: it
+passes 28 checks, DRC and LVS among them, and misses hold by
+47 ps on one AXI input endpoint and the mutant bar by one
+mutant. Figures below come from those whole runs, recorded in
 `runs/signoff.csv`: R5 is the partition's ECO of commit `eba56f6`
-(`runs/route_partition.rst`), and T9 is the top of run T7 (flow of commit
+(`runs/route_partition.rst`), and T10 is the top of run T7 (flow of commit
 `eec33ae` through detailed route, ECO of `eba56f6`) with the fix stage of
-commit `0f061df` (`runs/fix_top.rst`), judged with the constraints and
+commit `65e10d5` (`runs/fix_top.rst`), judged with the constraints and
 sign-off settings of that commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.052 ns; `lde_top` -0.030 ns (1 endpoint) | sign-off `slack`, runs R5, T9 |
-| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.047 ns; `lde_top` -0.019 ns (1 endpoint, fast) | sign-off `slack`, runs R5, T9 |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.114 ns; `lde_top` 0.316 ns | sign-off `clocks`, runs R5, T9 |
-| Clock-pin slew, typical corner | 150 ps | `lde_vote` 73 ps; `lde_top` 191 ps at 2 pins | sign-off `clocks`, runs R5, T9 |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.058%; `lde_top` 0.40% on VDD and 0.44% on VSS, with each partition's 25.7 mW | sign-off `ir`, runs R5, T9 |
-| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.059% (21.7 mW); `lde_top` 0.41% on VDD and 0.39% on VSS (124.7 mW) | sign-off `ir`, MBIST workload, runs R5, T9 |
-| Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.4 mW with the partitions (18.9 mW of it in the top's clock) | sign-off `power`, runs R5, T9 |
-| Routing, antennas, electrical limits | clean | clean at both levels | sign-off, runs R5, T9 |
-| DRC and LVS of the kit's decks | clean | clean at both levels; the top's DRC without the kit's extra rules | sign-off `drc`, `lvs`, runs R5, T9 |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels | sign-off, runs R5, T9 |
-| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T9 |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.052 ns; `lde_top` +0.030 ns | sign-off `slack`, runs R5, T10 |
+| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.047 ns; `lde_top` -0.047 ns (1 endpoint, fast) | sign-off `slack`, runs R5, T10 |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.114 ns; `lde_top` 0.321 ns | sign-off `clocks`, runs R5, T10 |
+| Clock-pin slew, typical corner | 150 ps | `lde_vote` 73 ps; `lde_top` 142 ps | sign-off `clocks`, runs R5, T10 |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.058%; `lde_top` 0.40% on VDD and 0.44% on VSS, with each partition's 25.7 mW | sign-off `ir`, runs R5, T10 |
+| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.059% (21.7 mW); `lde_top` 0.41% on VDD and 0.39% on VSS (124.7 mW) | sign-off `ir`, MBIST workload, runs R5, T9 (not run again on T10) |
+| Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.5 mW with the partitions (19.0 mW of it in the top's clock) | sign-off `power`, runs R5, T10 |
+| Routing, antennas, electrical limits | clean | clean at both levels | sign-off, runs R5, T10 |
+| DRC and LVS of the kit's decks | clean | clean at both levels; the top's DRC without the kit's extra rules | sign-off `drc`, `lvs`, runs R5, T10 |
+| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels | sign-off, runs R5, T10 |
+| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T10 |
 | `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,095 after synthesis | sign-off `size` |
 | `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,499 after synthesis | sign-off `size` |
 | Partition outline, starting utilization | about 1.6:1, 52% | 1.656 x 0.953 mm (1.74:1), 52.3% | run P3 |
 | Top outline | about 6.7 x 1.0 mm | 7.714 x 1.119 mm | run P4 |
 | Coverage, lines and branches | 90% | `lde_vote` 100% and 100% (one excluded arm); `lde_top` 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 25 of 30, 16 of 20 | sign-off `mutants` |
-| Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R5 and T9 netlists) | `tests/scan_shift` |
-| MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R5 and T9 netlists | `tests/netlist_mbist` |
-| Flat timing of both levels | no violation | fails: shift setup -3.397 ns (reset), slew at 4 boundary pins, and the top's own -0.030 and -0.019 ns, T9 with R5 | `scripts/flat_timing.sh` |
-| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the T9 and R5 GDS | `scripts/tm2_spacing.py` |
+| Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R5 and T10 netlists) | `tests/scan_shift` |
+| MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R5 and T10 netlists | `tests/netlist_mbist` |
+| Flat timing of both levels | no violation | fails: shift setup -3.509 ns (reset), slew at 4 boundary pins, and the top's own hold -0.047 ns, T10 with R5 | `scripts/flat_timing.sh` |
+| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the T10 and R5 GDS | `scripts/tm2_spacing.py` |
 | No unknown control output after reset | none | none, RTL and synthesized netlists | `tests/xprop` |
 
 ## RTL freeze
@@ -93,19 +93,16 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-* The top's setup on one endpoint (`u_regs.staged_hit` into
-  `core_read_data[12]`, -0.030 ns), which the fix stage's hold buffers
-  took from its margin, and hold on one AXI input (`axil_araddr[7]`,
-  -0.019 ns), whose budget the fix session counts from another register
-  than sign-off (run T9, `runs/fix_top.rst`).
-* Clock-pin slew at two pins of the top at the typical corner (191 ps for
-  150 ps), at the near end of a north-strip leaf whose far registers the
-  fix stage moved to a buffer of their own (run T9).
+* The top's hold on one AXI input endpoint (`axil_araddr[7]` into
+  `u_axil.ar_addr[7]`, -0.047 ns at the fast corner). The fix session,
+  with both corners loaded, counts the input budget from another register
+  than sign-off does at the fast corner alone, so its hold margin does not
+  reach this path (run T10, `runs/fix_top.rst`).
 * Five top mutants survive, so the top catches 25 of 30 against a bar of
   26. Each was checked against the specification, and none changes what
   it defines at the ports (`runs/mutants.rst`).
 * Flat timing fails where neither level's sign-off looks. In scan shift
-  `rst_n` reaches the flops' asynchronous clears after about 11.5 ns
+  `rst_n` reaches the flops' asynchronous clears after about 12 ns
   against the one-period bound of 8.47 ns: the top's reset tree in test
   mode takes about 6 ns and the partition's, behind its bypass, about
   5.4 ns through nine `buf_1` stages, and the partition's view is written
@@ -133,7 +130,7 @@ Weaknesses and items not checked:
   run, since its view carries none.
 * The flow's stamps hash whole files, so a change to a shared script or a
   level's settings marks every stage of that level as stale. Runs R5 and
-  T9 were run stage by stage by hand from the committed scripts named
+  T10 were run stage by stage by hand from the committed scripts named
   above, not by one `make` from a clean checkout. The ECO still leaves
   diodes on input port nets, which the fix stage moves.
 * The partition is 80% over its cell estimate and its outline is larger

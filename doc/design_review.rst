@@ -99,16 +99,17 @@ First review
      - Inner bus taps and outer straps crossed the outer bus on one layer.
      - medium
      - TopMetal1 jumpers under the other bus with TopVia2 arrays.
-     - Top-level grid and LVS checks, TopMetal2 spacing script, drop map
-       (not yet run)
+     - Top-level grid and LVS checks, TopMetal2 spacing script and drop
+       maps, run on T10 (LVS clean, no spacing violation, drop 0.40% and
+       0.44%)
    * - DR13
      - ``aclk`` arrives after ``clk`` by the divider's delay, which broke
        hold once integrated.
      - medium
      - Source latency window of 0 to 0.6 ns on ``aclk`` in every SDC,
        stated in the integration notes.
-     - Setup and hold in every mode at both corners (not yet run at
-       sign-off)
+     - Setup and hold in every mode at both corners at sign-off: every
+       path between ``clk`` and ``aclk`` meets them in run T10
    * - DR14
      - Unsigned luma in a signed lane read 200 as -56.
      - medium
@@ -162,8 +163,8 @@ First review
      - low
      - Figures corrected, read registers at the pins, delay cells on
        register-to-SRAM paths.
-     - Slow-corner setup and fast-corner hold at every macro pin (not yet
-       run at sign-off)
+     - Slow-corner setup and fast-corner hold at every macro pin at
+       sign-off: runs R5 (the 16 banks) and T10 (the line buffer) meet both
    * - DR22
      - A readout could overwrite records still waiting under a long
        ``line_ready`` stall.
@@ -209,7 +210,8 @@ Second review
      - The partition bench has an MBIST run on all four banks, and the
        partition's power and drop are to be run on both workloads with the
        larger held to 0.6%.
-     - ``vote:mbist``; power and drop on both workloads (not yet run)
+     - ``vote:mbist``; power and drop on both workloads at sign-off, run R5
+       (0.058% on the virus frame, 0.059% on MBIST)
    * - R4
      - Zero padding could mean lane value 0, which gives a false line along
        every border.

@@ -174,3 +174,8 @@ shift. Scan shift and netlist MBIST pass on the T10 and R5 netlists, and
 the TopMetal2 spacing check finds no violation in T10's GDS, and the level
 measures pass. The MBIST
 power and drop figures are T9's, which were not run again on T10.
+
+The drop maps are ``runs/ir/lde_top_VDD_virus_t10.png`` and
+``lde_top_VSS_virus_t10.png`` for T10's virus frame, and
+``lde_top_VDD_mbist_t9.png`` and ``lde_top_VSS_mbist_t9.png`` for T9's MBIST
+run, drawn by ``scripts/ir_map.py`` from each run's ``ir`` folder.

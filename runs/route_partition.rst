@@ -149,3 +149,9 @@ its figures are in ``runs/signoff.csv`` (setup +0.052 ns, hold +0.047 ns,
 ``build/lde_vote``, and its timing views were written again, one corner per
 session. Against R4's the views differ by at most a few picoseconds on the
 port arcs, and the abstract LEF is unchanged.
+
+R5's drop maps, drawn by ``scripts/ir_map.py`` from the run's ``ir``
+folders, are ``runs/ir/lde_vote_VDD_virus_r5.png`` and
+``lde_vote_VSS_virus_r5.png`` for the virus frame (0.058% and 0.053%), and
+``lde_vote_VDD_mbist_r5.png`` and ``lde_vote_VSS_mbist_r5.png`` for MBIST on
+all four banks (0.059% and 0.057%).

@@ -65,8 +65,9 @@ virus frame in run R4, since the partition's timing view carries no power;
 the MBIST run takes the same figure. Without it, the top's own cells gave
 32.4 mW and 0.47% on the virus frame. With it, VSS drops 1.41% at the
 north-east corner, the point farthest from the two north VSS taps, against
-the top's 1.0% share; VDD drops 0.94%. The maps of every rail are in
-``runs/ir/``; these are the maps before any hot-spot work.
+the top's 1.0% share; VDD drops 0.94%. T6's grid had a VDD-to-VSS short
+(see the routing check below), so its drop maps are not kept; R4's were
+replaced by R5's (``runs/route_partition.rst``).
 
 Own checks
 ----------

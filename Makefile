@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top signoff handoff ci ci-model ci-bench ci-flow ci-early ci-own \
+.PHONY: FORCE all vote top signoff handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
@@ -226,14 +226,28 @@ handoff: vote-finish vote-abstract top-finish
 	cp $(VOTE)/abstract/lde_vote.lef $(VOTE)/abstract/lde_vote_*.lib $(HANDOFF)/lde_vote/
 
 # Continuous integration: the README's test command
-ci: ci-model ci-bench ci-flow ci-early ci-own
+# The top's bench and mutants take longest, so they run beside the
+# partition's and the layout steps, on 8, 3 and 4 threads.
+CI_TOP_JOBS ?= 8
+CI_VOTE_JOBS ?= 3
+CI_FLOW_THREADS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -O -j 4 ci-model ci-bench-top ci-bench-vote ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) ci-flow ci-early ci-own
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-ci-bench:
-	signoff run signoff/lde_vote.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_vote
-	signoff run signoff/lde_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_top
+ci-bench: ci-bench-vote ci-bench-top
+
+ci-bench-vote:
+	signoff run signoff/lde_vote.toml --only lock,design,bench,mutants,coverage -j $(CI_VOTE_JOBS) --out $(BUILD)/signoff/ci_vote
+
+ci-bench-top:
+	signoff run signoff/lde_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_top
 
 ci-flow: vote-place vote-check
 

@@ -1,0 +1,35 @@
+# Working on Craton-LDE
+
+## Build folder
+
+Checkpoints, logs and sign-off outputs go to `build/`, which is ignored by
+git. On the build machine we make it a link to a cache folder that outlives
+the checkout, so that a later checkout reuses every stage whose inputs it
+did not change:
+
+    mkdir -p /var/cache/craton-lde/build
+    ln -sfn /var/cache/craton-lde/build build
+
+A stage reruns when the contents of its inputs change (`scripts/stamp.sh`),
+not their dates, so a new checkout of the same commit rebuilds nothing. CI
+and the release run start from a clean checkout with an empty `build/`.
+
+## Limits
+
+`signoff/lde_vote.limits.toml` and `signoff/lde_top.limits.toml` hold the
+specification's locked limits. They are copied in whole from the locked
+set whenever it changes and never edited here; `signoff lock` compares
+them. Implementation settings belong in `signoff/lde_vote.toml` and
+`signoff/lde_top.toml`.
+
+## Runs
+
+* Every flow stage takes `THREADS` (default 8). Runs repeat exactly at a
+  fixed thread count, so a record names the count it used.
+* `signoff run --only ...` empties its output folder, so each such run gets
+  its own `--out`.
+* `make vote-finish vote-abstract` builds the partition and its timing
+  views, `make top-finish` the top, `make signoff` both and every check, and
+  `make handoff` the views for chip integration.
+* A run that decided something gets a record in `runs/` and a row in
+  `runs/runs.rst`.

@@ -208,22 +208,20 @@ top-early: $(TOP)/1_synth.v
 
 # Sign-off of every level from its final database, then the own checks
 signoff: vote-finish vote-abstract top-finish
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff_all.sh
+	THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL) scripts/signoff_all.sh
 
-# Hand-off views of both levels: GDS, netlist, SPEF at the slow and fast
-# corners, constraints, and the partition's LEF and Liberty
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels in build/handoff/LEVEL: GDS, LEF, netlist,
+# Liberty and SPEF at the slow, typical and fast corners, and SDC for every
+# mode and corner. FINAL names the checkpoint that both levels hand off, and
+# VOTE_FINAL or TOP_FINAL one level's; netlist MBIST in make signoff reads
+# the same checkpoints' netlists.
+FINAL ?= 6_final
+VOTE_FINAL ?= $(FINAL)
+TOP_FINAL ?= $(FINAL)
 
-handoff: vote-finish vote-abstract top-finish
-	for level in lde_vote lde_top; do \
-	  CHECKPOINT=6_final LEVEL=$$level OUT=$(BUILD)/$$level THREADS=$(THREADS) \
-	    openroad -no_splash -exit flow/extract.tcl > $(BUILD)/$$level/extract_final.log 2>&1 || exit 1; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final_slow.spef \
-	    $(BUILD)/$$level/6_final_fast.spef $(HANDOFF)/$$level/; \
-	  cp -r constraints/$$level $(HANDOFF)/$$level/constraints; \
-	done
-	cp $(VOTE)/abstract/lde_vote.lef $(VOTE)/abstract/lde_vote_*.lib $(HANDOFF)/lde_vote/
+handoff: $(VOTE)/$(VOTE_FINAL).gds $(TOP)/$(TOP_FINAL).gds
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_vote $(VOTE_FINAL)
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_top $(TOP_FINAL)
 
 # Continuous integration: the README's test command
 ci: ci-model ci-bench ci-flow ci-early ci-own

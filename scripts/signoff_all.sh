@@ -6,6 +6,8 @@ set -uo pipefail
 
 THREADS=${THREADS:-8}
 BUILD=${BUILD:-build}
+VOTE_FINAL=${VOTE_FINAL:-6_final}
+TOP_FINAL=${TOP_FINAL:-6_final}
 summary=()
 failed=0
 
@@ -48,6 +50,14 @@ own_step() {
   fi
 }
 
+# A step's own result line, under its verdict
+result_line() {
+  local name=$1 pattern=$2 suffix=$3
+  local line
+  line=$(grep -E "$pattern" "$BUILD/own/$name.log" | tail -1)
+  summary+=("$(printf '%-28s %s' '' "${line:-no result line in $BUILD/own/$name.log} $suffix")")
+}
+
 # Partition, then top
 signoff_step lde_vote signoff/lde_vote.toml -j "$THREADS"
 signoff_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
@@ -62,7 +72,9 @@ VOTE_RUN=$BUILD/signoff/lde_vote
 TOP_RUN=$BUILD/signoff/lde_top
 own_step flat_timing scripts/flat_timing.sh
 own_step scan_shift tests/scan_shift/run.sh
-own_step netlist_mbist tests/netlist_mbist/run.sh
+own_step netlist_mbist env VOTE_NETLIST="$BUILD/lde_vote/$VOTE_FINAL.v" TOP_NETLIST="$BUILD/lde_top/$TOP_FINAL.v" \
+  NETLIST_MBIST_OUT="$BUILD/own/gatesim/netlist_mbist" tests/netlist_mbist/run.sh
+result_line netlist_mbist '^(netlist MBIST PASS|FAIL)' "(lde_top/$TOP_FINAL.v, lde_vote/$VOTE_FINAL.v)"
 own_step xprop tests/xprop/run.sh
 own_step mbist_fault tests/mbist_fault/run.sh
 own_step tm2_spacing_top "$PYTHON_EXE" scripts/tm2_spacing.py "$BUILD/lde_top/6_final.gds"
@@ -82,6 +94,8 @@ for run in lde_vote lde_vote_mbist lde_top lde_top_mbist; do
 done
 
 echo
-echo "Sign-off summary"
-printf '%s\n' "${summary[@]}"
+{
+  echo "Sign-off summary"
+  printf '%s\n' "${summary[@]}"
+} | tee "$BUILD/signoff/summary.txt"
 exit $failed

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 here=tests/netlist_mbist
-out=build/own/gatesim/netlist_mbist
+out=${NETLIST_MBIST_OUT:-build/own/gatesim/netlist_mbist}
 top_netlist=${TOP_NETLIST:-build/lde_top/6_final.v}
 vote_netlist=${VOTE_NETLIST:-build/lde_vote/6_final.v}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

@@ -156,6 +156,20 @@ dict for {name direction} $untimed {
 close $file
 puts "ports without a timed path: [dict size $untimed] (listed in $work/untimed.txt)"
 
+# UNTIMED names every port that may lack a path, and no other may
+set unexpected {}
+foreach name [dict keys $untimed] {
+  if {$name ni $::env(UNTIMED)} {
+    lappend unexpected $name
+  }
+}
+set missing {}
+foreach name $::env(UNTIMED) {
+  if {![dict exists $untimed $name]} {
+    lappend missing $name
+  }
+}
+
 # Worst paths
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3
@@ -167,5 +181,8 @@ foreach side {max min} {
   if {$input_found($side) == 0 || $output_found($side) == 0} {
     stop "no $side path into or out of $cell_name in $lib_file"
   }
+}
+if {[llength $unexpected] || [llength $missing]} {
+  stop "untimed ports differ from UNTIMED: not expected [lrange $unexpected 0 9], timed after all [lrange $missing 0 9]"
 }
 puts "LIBERTY CHECK PASS $lib_file"

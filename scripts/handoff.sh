@@ -23,9 +23,22 @@ stop() {
   exit 1
 }
 
+# Clocks of each level, and the ports that its views leave without an arc:
+# the supplies, test_mode, which the views hold low, and at the top the
+# undecoded byte offsets of the AXI addresses, the constant responses and
+# the reserved record bits.
 case $level in
-  lde_vote) clocks="clk 8.47" async="" ;;
-  lde_top) clocks="clk 8.47 aclk 16.94 tck 50.0" async=tck ;;
+  lde_vote)
+    clocks="clk 8.47"
+    async=""
+    untimed="VDD VSS test_mode"
+    ;;
+  lde_top)
+    clocks="clk 8.47 aclk 16.94 tck 50.0"
+    async=tck
+    untimed="VDD VSS test_mode axil_araddr[0] axil_araddr[1] axil_awaddr[0] axil_awaddr[1]
+      axil_bresp[0] axil_bresp[1] axil_rresp[0] axil_rresp[1] line_data[13] line_data[14] line_data[15]"
+    ;;
   *) stop "unknown level" ;;
 esac
 for file in "$source_dir/$checkpoint.odb" "$source_dir/$checkpoint.gds"; do
@@ -66,7 +79,7 @@ cp "$source_dir/$checkpoint.gds" "$out/$level.gds" || stop "the GDS could not be
 
 # Views read back
 for corner in $corners; do
-  LIB=$out/${level}_$corner.lib CELL=$level CLOCKS="$clocks" ASYNC="$async" WORK=$logs/lib_$corner \
+  LIB=$out/${level}_$corner.lib CELL=$level CLOCKS="$clocks" ASYNC="$async" UNTIMED="$untimed" WORK=$logs/lib_$corner \
     sta -no_splash -exit scripts/check_view_lib.tcl > "$logs/check_lib_$corner.log" 2>&1 \
     || { tail -5 "$logs/check_lib_$corner.log"; stop "the $corner Liberty check failed, see $logs/check_lib_$corner.log"; }
   cmp -s "$logs/lib_slow/lib_ports.txt" "$logs/lib_$corner/lib_ports.txt" \

@@ -1,9 +1,65 @@
 Integration notes
 =================
 
-This note lists what the chip needs to know to place Craton-LDE beside the
-image signal processor (west), the line consumer (east) and the control
-fabric (north).
+Craton-LDE reaches the chip as one hard block, ``lde_top`` (7713.92 x
+1118.88 um). It holds four copies of the hardened voting partition
+``lde_vote``, the line-buffer SRAM and the top's own logic. The chip places
+it with the image signal processor to the west, the line consumer to the
+east and the control fabric to the north, and reads it as a block through
+its LEF and Liberty. The partition's own views are handed off too, for
+flat timing and for any rerun of the top.
+
+Pins
+----
+
+Signal pins sit on Metal3 on the west and east edges and on Metal4 on the
+north edge. Positions are the pin centres along their edge, from the
+block's south-west corner, as the LEF of run T10 gives them.
+
+==========================  =====  ======  ==================  =====  ===============
+Pins                        Edge   Layer   Position (um)       Clock  Budget each way
+==========================  =====  ======  ==================  =====  ===============
+``pix_*``                   west   Metal3  y 346.1 to 409.9    clk    3.8 ns
+``line_*``                  east   Metal3  y 320.9 to 435.1    clk    4.2 ns
+Clocks and resets           north  Metal4  x 229.0 to 248.2           see Resets
+``axil_*``                  north  Metal4  x 252.0 to 659.0    aclk   7.6 ns
+``tap_*``                   north  Metal4  x 662.9 to 670.6    tck    20 ns
+Scan control, ``scan_out``  north  Metal4  x 674.4 to 709.0    clk    4.2 ns
+``scan_in``                 north  Metal4  x 1754.4 to 6802.1  clk    4.2 ns
+==========================  =====  ======  ==================  =====  ===============
+
+The clock and reset pins are, from west to east, ``clk``, ``rst_n``,
+``aclk``, ``aresetn``, ``tck`` and ``trst_n``. Scan control is ``scan_en``
+and ``test_mode``. The eight ``scan_in`` pins lie in pairs above the four
+partitions, 1680 um apart, because every chain starts in a partition.
+
+In ``shift`` every port has 20 ns each way. ``scan_out[6]`` counts from
+``aclk`` and ``scan_out[7]`` from ``tck``, because their chains end on
+flops of those clocks. The pixel and record budgets are the same in both
+directions, so the chip must give the neighbours' capture paths the budget
+that their launch paths have.
+
+Every budget counts from the mean clock arrival at the block's own
+registers of that clock, not from the clock pin. Each hand-off SDC names
+the register nearest that mean at its corner as the ``-reference_pin`` of
+its port delays, as sign-off does. For example, at the slow corner of run
+T10 ``clk`` reaches the registers 6.165 ns after the ``clk`` pin, so
+``pix_data`` must be stable 6.165 + 3.8 = 9.965 ns after a ``clk`` edge
+at the pin, and ``line_valid`` is valid 8.47 + 6.165 - 4.2 = 10.435 ns after
+it. The chip's tree must bring the neighbours' registers to the same
+arrival as the block's, within its own skew.
+
+Five VDD and five VSS pins are the TopMetal2 taps listed under Power. The
+LEF blocks every layer from Metal1 to TopMetal2 over the whole outline, and
+TopMetal2 inside the block carries power only.
+
+The partition has its streams on Metal3 at the same heights on both edges
+(west y 325.1 to 627.5 um, east the same) and its control, MBIST, scan,
+clock and reset pins on Metal4 on the north edge (x 682.6 to 973.4 um).
+Every port is registered inside it. Its budgets are 4.5 ns each way in
+``func`` and ``mbist`` and 20 ns in ``shift``, against the mean arrival of
+``clk`` at its registers. Its supply pins are its TopMetal1 straps, 6 um
+wide, with VDD and VSS alternating every 60 um.
 
 Clocks
 ------
@@ -12,61 +68,230 @@ Clocks
 controller as ``clk`` divided by two, with its rising edges on every second
 rising ``clk`` edge. The block's constraints state the divider's delay as a
 source latency window on ``aclk`` of 0 to 0.6 ns after ``clk`` at the
-ports, at every corner. A divider that arrives outside that window breaks
+pins, at every corner. A divider that arrives outside that window breaks
 the block's timing between the two clocks, which have no synchronizers
-between them. ``tck`` is asynchronous to both and runs at up to 20 MHz.
+between them. ``tck`` is asynchronous to both and runs at up to 20 MHz. In
+scan shift every clock pin is driven at 20 MHz.
 
-In scan shift every clock port is driven at 20 MHz.
+The insertion delay below is the mean arrival at the registers, which the
+port budgets count from. The top's clock trunk is still being reworked, so
+the top's figures belong to run T10 alone and must be taken again from the
+manifest of the run that is handed off.
+
+.. list-table:: Mean clock arrival at the registers (ns), lde_top of run T10
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 6.165
+     - 3.866
+     - 2.627
+   * - ``aclk``
+     - 5.876
+     - 3.780
+     - 2.657
+   * - ``tck``
+     - 1.375
+     - 0.861
+     - 0.566
+
+The ``aclk`` figures include half of the divider's 0.6 ns window. The
+partition's ``clk`` arrives at its registers 1.931, 1.229 and 0.835 ns
+after its pin at the slow, typical and fast corners (run R5). Both levels'
+hand-off sessions on T10 and R5 gave the same figures as sign-off. Each
+Liberty view also carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` on its clock pins as ``write_timing_model`` computes
+them, which are not this mean.
 
 Resets
 ------
 
-Each clock has its own active-low reset input. ``rst_n`` and ``aresetn``
-are synchronized inside the block, for assertion as well as release, so
-their clocks must run while they are low: ``rst_n`` for at least 4 ``clk``
-cycles, ``aresetn`` for at least 4 ``aclk`` cycles. ``trst_n`` acts
-asynchronously and needs at least 50 ns. ``test_mode`` high bypasses the
-two synchronizers, so a tester drives the resets directly.
+Each clock has its own active-low reset input. The three are independent
+and can be asserted and released in any order.
 
-After ``rst_n`` the block clears its vote banks, which takes 512 cycles,
-and ``pix_ready`` rises no later than 540 ``clk`` cycles after ``rst_n``
-rises.
+==============  ===========================  ================================
+Reset           Minimum length               Condition
+==============  ===========================  ================================
+``rst_n``       4 ``clk`` cycles             ``clk`` running
+``aresetn``     4 ``aclk`` cycles            ``aclk`` running
+``trst_n``      50 ns                        ``tck`` may be stopped
+==============  ===========================  ================================
 
-Port budgets
-------------
+``rst_n`` and ``aresetn`` are synchronized inside the block for assertion
+as well as release, which is why their clocks must run while they are low.
+After ``rst_n`` rises the partitions clear their banks, and ``pix_ready``
+rises no later than 540 ``clk`` cycles after ``rst_n``. AXI transfers are
+accepted from the first ``aclk`` edge at which both synchronized resets are
+released. ``test_mode`` high bypasses the two synchronizers, so a tester
+drives the resets directly.
 
-==============  ======  ===========  ==========================================
-Interface       Edge    Clock        Budget each way
-==============  ======  ===========  ==========================================
-``pix_*``       west    ``clk``      3.8 ns
-``line_*``      east    ``clk``      4.2 ns
-``axil_*``      north   ``aclk``     7.6 ns
-``tap_*``       north   ``tck``      20 ns
-other ports     north   ``clk``      4.2 ns in ``func`` and ``mbist``
-every port      any     any          20 ns in ``shift``
-==============  ======  ===========  ==========================================
-
-The pixel and record budgets are the same in both directions, so the chip
-must give the neighbours' capture paths the budget that their launch paths
-have. Every budget counts from the mean clock arrival at the block's
-registers.
-
-Test
-----
-
-``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight scan chains. ``scan_en``
-and ``test_mode`` are held low in functional operation. Memory BIST runs on
-all 17 SRAMs at once and is started over AXI4-Lite (``MBIST_CTRL``) or the
-TAP (``MBIST_START``). The TAP has no boundary scan. Its IDCODE is
-``0x1000_1001`` with the manufacturer field left at 0 for the chip to
-assign.
+The constraints treat the three inputs as asynchronous, with a bound of one
+core period (8.47 ns) from the pin and no hold check. Note that flat timing
+of T10 with R5 puts ``rst_n`` at the flops' clears about 12 ns after the pin
+in test mode at the slow corner, over that bound, so in scan a reset must
+change at least that long before the next clock edge.
 
 Power
 -----
 
-Five VDD and five VSS taps on TopMetal2 lie along the north and south edges,
-where the chip's ring drops in. Each rail alternates between the edges at
-five evenly spaced positions: VDD north, south, north, south, north, and VSS
-the opposite. TopMetal2 is used for power only inside the block. The static
-drop limit of the block is 1.0% from the taps at 1.25 times the worst
-workload, in addition to the chip's own drop to the taps.
+The ten TopMetal2 taps are 20 x 10 um, on the north and south edges where
+the chip's ring drops in. Each rail alternates between the edges.
+
+====  =====  ===========  ====  =====  ===========
+VDD   Edge   Centre (um)  VSS   Edge   Centre (um)
+====  =====  ===========  ====  =====  ===========
+1     north  x 771.39     1     south  x 771.39
+2     south  x 2257.92    2     north  x 2317.92
+3     north  x 3856.96    3     south  x 3856.96
+4     south  x 5377.92    4     north  x 5437.92
+5     north  x 6942.53    5     south  x 6942.53
+====  =====  ===========  ====  =====  ===========
+
+The static drop limit is 2% per rail at 1.25 times the worst workload,
+which is 1.6% at the workload itself. It is shared between the levels,
+because their drops add: 1.0% for ``lde_top`` from the taps to the
+partitions' pins and 0.6% for ``lde_vote`` from its TopMetal1 pins. The
+chip's own drop to the taps comes on top. On the virus frame the top drops
+0.40% on VDD and 0.44% on VSS (run T10), and the partition 0.058% (run
+R5).
+
+Test
+----
+
+Memory BIST runs March C- and a checkerboard through both ports of all 17
+SRAMs at once. A run is requested by writing 1 to bit 0 of ``MBIST_CTRL``
+(``0x030``) or by ``MBIST_START`` on the TAP. It starts once the current
+frame's readout has finished and takes about 14,400 ``clk`` cycles plus the
+512-cycle bank sweep. ``MBIST_STATUS`` (``0x034``, or the TAP's
+``MBIST_STATUS``) gives ``done`` and one fail bit per macro. The netlist
+simulation of MBIST passes on all 17 macros of the T10 and R5 netlists.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary scan. Its IDCODE is ``0x1000_1001`` with the manufacturer field
+left at 0 for the chip to assign.
+
+``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains, shifted with
+``test_mode`` and ``scan_en`` high and all three clocks pulsed together.
+``scan_en`` and ``test_mode`` are held low in functional operation.
+
+======  ==============  =====================================
+Chain   Length (T10)    Clocks
+======  ==============  =====================================
+0 to 4  503             ``clk``
+5       498             ``clk``
+6       503             351 on ``clk``, then 152 on ``aclk``
+7       502             418 on ``clk``, then 85 on ``tck``
+======  ==============  =====================================
+
+Chains 6 and 7 pass to ``aclk`` and ``tck`` through lockup latches.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``
+from the checkpoint that ``FINAL`` names, by default ``6_final``, the
+frozen flow's final database. ``make handoff FINAL=NAME`` hands off another
+checkpoint of both levels, and ``VOTE_FINAL`` or ``TOP_FINAL`` that of one
+level. ``make signoff`` simulates MBIST on the netlists of the same
+checkpoints, and its summary, also saved as ``build/signoff/summary.txt``,
+carries the simulation's result line.
+
+===========================  ====================================================
+File                         Contents
+===========================  ====================================================
+``LEVEL.gds``                Layout, the partitions and SRAMs merged in
+``LEVEL.lef``                Abstract with pins, every layer it uses blocked
+``LEVEL.v``                  Final netlist, fill cells included
+``LEVEL_CORNER.lib``         Timing view at ``slow``, ``typ`` and ``fast``
+``LEVEL_CORNER.spef``        Parasitics of the level's own nets
+``LEVEL_MODE_CORNER.sdc``    Constraints of ``func``, ``mbist`` and ``shift``
+``manifest.tsv``             Commit, source database, sign-off verdict, checksums
+                             and clock arrival
+===========================  ====================================================
+
+==========  =========================  ==============  ====================
+Corner      Cells                      SRAMs           Extraction
+==========  =========================  ==============  ====================
+``slow``    1.08 V, 125 C              1.08 V, 125 C   capacitance +12%
+``typ``     1.20 V, 25 C               1.20 V, 25 C    nominal
+``fast``    1.32 V, -40 C              1.32 V, -55 C   capacitance -12%
+==========  =========================  ==============  ====================
+
+The kit has one set of extraction rules, so the slow and fast SPEF scale
+its capacitance, as the partition's abstract does. The top's SPEF holds
+the top's nets only. For flat timing, read each partition's SPEF on its
+instance (``read_spef -path g_part[0].u_vote``).
+
+Each Liberty view is written by ``write_timing_model`` in a session with one
+corner loaded, from the level's ``abstract.sdc``: clocks, uncertainty and
+derates, ``test_mode`` low, and no port drivers, which the tool would fold
+into every arc. At the top the divider window on ``aclk`` is left out too,
+because the chip's tree brings ``aclk`` to the pin. The top's view times
+the partitions through the partition's own hand-off views, so its arcs
+include every path from a top pin into or out of a partition. What the
+views leave out:
+
+* ``test_mode`` has no arc, so the reset bypass of scan is not in the views
+  (both levels).
+* ``axil_araddr[1:0]`` and ``axil_awaddr[1:0]`` (not decoded),
+  ``axil_bresp``, ``axil_rresp`` and ``line_data[15:13]`` (constant) have
+  no arc.
+* ``VDD`` and ``VSS`` appear as plain input pins with no arc, as the tool
+  writes them, and the views carry no power.
+* Setup and hold are single values that do not depend on slew.
+
+The SDC files are written by ``write_sdc`` after the mode's constraints
+are read on the extracted database with one corner loaded, so the sourced
+pieces and the reference registers are resolved and nothing is sourced.
+There is one file per mode and corner because the reference register is
+chosen at each corner alone. The files of one mode differ only in those
+registers, and ``func`` and ``mbist`` are the same.
+
+``make handoff`` fails unless every view reads back. Each Liberty is read
+in OpenSTA without a warning, wrapped in a netlist of one instance, and
+timed from each input and to each output. The ports without a path must be
+exactly those listed above. The LEF is read in OpenROAD without a warning,
+every signal pin must touch exactly one edge, and its signal pins must be
+the Liberty's ports. Each SDC must source nothing and read without a
+warning on the hand-off netlist and SPEF. Each check was seen to fail on a
+broken input: a truncated Liberty, a Liberty without its timing groups, a
+list of untimed ports without ``test_mode`` and with ``pix_valid``, a LEF
+on an unknown layer, a LEF without ``vin_valid``, an SDC naming a register
+that is not in the netlist, and the unresolved ``func.sdc``.
+
+``manifest.tsv`` in each level's folder gives the commit, the source
+database with its SHA-256, the sign-off verdict whose report lists that
+database, the partition views that the top was timed with, the SHA-256 of
+every file and the mean clock arrival at each corner.
+
+Views of runs R5 and T10
+------------------------
+
+We ran ``make handoff`` at commit ``916c307`` on the final databases of
+run R5 (``lde_vote``, SIGNOFF PASS) and run T10 (``lde_top``, SIGNOFF
+OPEN), each read in place. Every check passed. The hand-off SDC, read on
+the hand-off netlist and SPEF, gives the same worst slack as sign-off in
+every mode and corner. That includes the top's one hold miss at the fast
+corner, which is open.
+
+=========  ======  ==============  ==============  ==============  ==============
+Mode       Corner  lde_vote setup  lde_vote hold   lde_top setup   lde_top hold
+=========  ======  ==============  ==============  ==============  ==============
+``func``   slow    +0.052 ns       +0.207 ns       +0.030 ns       +0.281 ns
+``func``   typ     +2.262 ns       +0.116 ns       +1.850 ns       +0.167 ns
+``func``   fast    +2.793 ns       +0.047 ns       +2.663 ns       -0.047 ns
+``shift``  slow    +23.593 ns      +0.207 ns       +1.940 ns       +0.280 ns
+``shift``  typ     +26.112 ns      +0.116 ns       +4.009 ns       +0.167 ns
+``shift``  fast    +27.543 ns      +0.047 ns       +4.259 ns       -0.047 ns
+=========  ======  ==============  ==============  ==============  ==============
+
+``mbist`` gives the same figures as ``func``. The slow and typical
+Liberty views of the partition are identical to those that T10's sign-off
+read. The fast one differs from it by at most 0.01 ps, on 33 lines, from
+rounding in the capacitance scaling. The netlist MBIST simulation of the T10 and R5 netlists,
+run as ``make signoff`` runs it, passed on all 17 macros (3584 writes and
+3584 reads over 512 addresses on each port, ``done`` 14,458 cycles after the
+request).

@@ -4,10 +4,11 @@
 # the registers of a 7.7 mm row into one tree and pads every register to
 # the slowest branch, which put the top's registers 5 to 8 ns behind the
 # port. Here the sinks are split into groups by zone and kind, a buffered
-# trunk runs along the north strip to each partition's clock pin, each group
-# gets a tap buffer of its own, and the tree builder only builds the trees
-# below the taps. The groups are then brought to one mean arrival by buffers
-# ahead of their taps.
+# trunk runs from the port along the north strip, west and east, to each
+# partition's clock pin and to the west zone, each group gets a tap buffer
+# of its own, and the tree builder only builds the trees below the taps.
+# The groups are then brought to one mean arrival by buffers ahead of their
+# taps.
 
 namespace eval trunk {
   variable groups [dict create]
@@ -153,29 +154,55 @@ proc trunk::build {clock} {
   set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
   classify $root $partitions
 
-  # Root at the port, with the west zone's taps
+  # Trunk nodes: one above each partition's pin, and one for the west zone
+  # at its taps' mean x. A port over the west zone feeds those taps from
+  # the root instead.
   lassign [location [lindex [$root getBTerms] 0]] port_x port_y
-  set net [create_buffer clk_trunk_root $trunk_buffer $port_x $trunk_y $root]
-  foreach group [dict keys $groups west_*] {
-    tap $group $net $trunk_tap_buffer
-  }
-
-  # Trunk east along the north strip, a node above each partition's pin
-  set x $port_x
-  set index 0
+  set west_end [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]]
+  set west_groups [dict keys $groups west_*]
+  set nodes {}
   foreach partition $partitions {
     set part part[lsearch $partitions $partition]
     set node_x [lindex [location [lindex [dict get $groups $part] 0]] 0]
-    set repeaters [expr {int(ceil(($node_x - $x) / $trunk_spacing)) - 1}]
-    set step [expr {($node_x - $x) / ($repeaters + 1)}]
-    for {set count 1} {$count <= $repeaters} {incr count} {
-      set net [create_buffer clk_trunk_[incr index] $trunk_buffer [expr {$x + $count * $step}] $trunk_y $net]
+    lappend nodes [list $node_x [concat $part [dict keys $groups zone[lsearch $partitions $partition]_*]]]
+  }
+  set root_groups {}
+  if {$port_x < $west_end} {
+    set root_groups $west_groups
+  } elseif {[llength $west_groups]} {
+    set xs [lmap group $west_groups {lindex [centre [dict get $groups $group]] 0}]
+    lappend nodes [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $west_groups]
+  }
+
+  set root_net [create_buffer clk_trunk_root $trunk_buffer $port_x $trunk_y $root]
+  foreach group $root_groups {
+    tap $group $root_net $trunk_tap_buffer
+  }
+
+  # Trunk from the root out to each side along the north strip
+  set index 0
+  foreach side {west east} {
+    set side_nodes {}
+    foreach node $nodes {
+      set distance [expr {[lindex $node 0] - $port_x}]
+      if {($side eq "east") == ($distance >= 0)} {
+        lappend side_nodes [list [expr {abs($distance)}] {*}$node]
+      }
     }
-    set net [create_buffer clk_trunk_[incr index] $trunk_buffer $node_x $trunk_y $net]
-    set x $node_x
-    set zone zone[lsearch $partitions $partition]
-    foreach group [concat $part [dict keys $groups ${zone}_*]] {
-      tap $group $net $trunk_tap_buffer
+    set x $port_x
+    set net $root_net
+    foreach node [lsort -real -index 0 $side_nodes] {
+      lassign $node distance node_x node_groups
+      set repeaters [expr {max(int(ceil(abs($node_x - $x) / $trunk_spacing)) - 1, 0)}]
+      set step [expr {($node_x - $x) / ($repeaters + 1)}]
+      for {set count 1} {$count <= $repeaters} {incr count} {
+        set net [create_buffer clk_trunk_[incr index] $trunk_buffer [expr {$x + $count * $step}] $trunk_y $net]
+      }
+      set net [create_buffer clk_trunk_[incr index] $trunk_buffer $node_x $trunk_y $net]
+      set x $node_x
+      foreach group $node_groups {
+        tap $group $net $trunk_tap_buffer
+      }
     }
   }
   global_connect

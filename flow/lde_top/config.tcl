@@ -25,10 +25,14 @@ set bus_strip_height 45.36
 set west_pins {pix_valid pix_ready pix_sof pix_eol pix_data[*]}
 set east_pins {line_valid line_ready line_last line_data[*]}
 set north_pins {
-  clk rst_n aclk aresetn tck trst_n
+  tck trst_n
   axil_* tap_tms tap_tdi tap_tdo
   scan_en test_mode scan_out[*]
 }
+# The clocks and their resets enter at the middle of the north edge, where
+# the core clock's trunk starts, so that the trunk reaches either end of the
+# row in half the length it needed from the west zone.
+set clock_pins {clk rst_n aclk aresetn}
 set west_pin_layer Metal3
 set east_pin_layer Metal3
 set north_pin_layer Metal4

@@ -92,6 +92,13 @@ foreach name $names {
   set x [expr {$x + $pitch}]
 }
 
+# Clock and reset pins at the middle of the north edge
+set x [snap [expr {($die_width - ([llength $clock_pins] - 1) * $pitch) / 2}] 0.48]
+foreach name $clock_pins {
+  place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -pin_size {0.2 1.0} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+
 # Scan inputs above the partitions that they feed
 set pitch [expr {$pin_tracks * 0.48}]
 set index 0

@@ -48,6 +48,9 @@ T9     lde_top   fix,       0f061df     -0.030    n/a       -0.019     0        
                  sign-off
 T10    lde_top   fix,       65e10d5     +0.030    n/a       -0.047     0         0        557,275          fix_top.rst
                  sign-off
+T11    lde_top   CTS        703ed50     -0.396    -9.08     +0.044     not run   not run  n/a              clock_trunk_middle.rst
+T11    lde_top   global     703ed50     +0.106    0.0       -0.242     0         not run  n/a              clock_trunk_middle.rst
+                 route
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from
@@ -67,6 +70,8 @@ Other records:
   sign-off runs R2 to R4.
 * ``clock_trunk_top.rst``: the top's own clock trunk, its power grid
   redrawn on the partitions' pins, and run T7.
+* ``clock_trunk_middle.rst``: the top's clock trunk fed from the middle of
+  the north edge, run T11.
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs
   T1 to T6.
 * ``mutants.rst``: the mutation runs of both benches and their survivors.

@@ -18,6 +18,33 @@ between them. ``tck`` is asynchronous to both and runs at up to 20 MHz.
 
 In scan shift every clock port is driven at 20 MHz.
 
+``clk``, ``rst_n``, ``aclk`` and ``aresetn`` enter together at the middle
+of the north edge (x = 3851 to 3863 um), where the core clock's trunk
+starts and runs west and east along the north strip. ``tck`` and
+``trst_n`` are in the north pin group over the west zone.
+
+The block's registers see each clock later than its port by the insertion
+delay below, which the chip's clock tree must allow for. The mean is the
+arrival that the port budgets count from. ``aclk`` is balanced to the mean
+of ``clk``, and the partitions' registers are balanced to the same mean
+through their own trees.
+
+=========  ==========================  =======  =======
+Clock      Slow                        Typical  Fast
+=========  ==========================  =======  =======
+``clk``    4.57 ns (4.34 to 5.33 ns)   2.97 ns  2.09 ns
+``aclk``   4.35 ns (4.12 to 4.45 ns)   2.98 ns  2.22 ns
+``tck``    1.76 ns (1.68 to 1.82 ns)   1.20 ns  0.87 ns
+=========  ==========================  =======  =======
+
+The figures are the mean, and at the slow corner the range, of the top's
+own registers in run T11 at global route. They are estimates until a
+routed and extracted layout with this trunk is signed off. Run T10's
+database was built before the move, with the clock pins over the west
+zone. Its sign-off gives a mean ``clk`` latency of 6.17, 3.87 and 2.63 ns
+at the slow, typical and fast corners, where the same global-route
+measurement on its tree (run T7) gave 6.36, 4.10 and 2.86 ns.
+
 Resets
 ------
 

@@ -121,9 +121,14 @@ Weaknesses and items not checked:
 * The fix stage's port budgets come from a session with both corners
   loaded, so its hold figure on input ports differs from sign-off's by
   about 0.1 ns.
-* The top's clock reaches its registers at about 6.2 ns at the slow corner
-  through a 24-stage trunk; the balance holds both corners within about
-  0.3 ns, but the latency costs clock power (18.9 mW) and OCV margin.
+* In run T10, the top's last sign-off run, the clock enters over the west
+  zone and reaches the registers about 6.2 ns after the port at the slow
+  corner, through a 24-stage trunk. The flow now feeds the trunk from the
+  middle of the north edge. In run T11 that took the latency at global
+  route from 6.4 ns (T7's tree) to 4.6 ns, and the tree stage's hold
+  buffers from 1,351 to 419, with about the same clock power
+  (`runs/clock_trunk_middle.rst`). This tree has not been routed or signed
+  off.
 * Partition-edge antenna diodes sit only on nets of 200 um or more; the
   kit's stricter antenna deck was not run on the top.
 * Each partition's power enters the top's drop as a figure from its own

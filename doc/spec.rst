@@ -377,7 +377,10 @@ east and channels of at most 30 um. The west zone holds the pixel input, the
 line buffer with its pins facing the convolution, the convolution and the
 vote generator next to ``u_vote_0``'s west pins. The AXI4-Lite slave,
 registers, TAP and MBIST controller sit in the north part of the west zone,
-under their pins. A strip along the north edge carries ``cfg_*`` and
+under their pins. The clock and reset pins (``clk``, ``rst_n``, ``aclk``
+and ``aresetn``) sit at the middle of the north edge, where the core
+clock's trunk starts, which halves the trunk's longest reach. A strip
+along the north edge carries ``cfg_*`` and
 ``bist_*`` east with a register stage above each partition. The line output
 lies next to ``u_vote_3`` in the east zone.
 

@@ -73,65 +73,61 @@ the block's timing between the two clocks, which have no synchronizers
 between them. ``tck`` is asynchronous to both and runs at up to 20 MHz. In
 scan shift every clock pin is driven at 20 MHz.
 
-The insertion delay below is the mean arrival at the registers, which the
-port budgets count from. The top's clock trunk is still being reworked, so
-the top's figures belong to run T10 alone and must be taken again from the
-manifest of the run that is handed off.
+The block's registers see each clock later than its pin by the insertion
+delay below, which the chip's clock tree must allow for. The mean arrival
+at the registers is what the port budgets count from. ``aclk`` is balanced
+to the mean of ``clk``, and the partitions' registers are balanced to the
+same mean through their own trees.
 
-.. list-table:: Mean clock arrival at the registers (ns), lde_top of run T10
+``clk``, ``rst_n``, ``aclk`` and ``aresetn`` enter together at the middle
+of the north edge (x = 3851 to 3863 um in run T11's floorplan), where the
+core clock's trunk starts and runs west and east along the north strip.
+``tck`` and ``trst_n`` stay in the north pin group over the west zone. Run
+T10, the last top to be signed off, was built before that move, with every
+clock and reset pin over the west zone, so the pin table above and the
+sign-off column below are T10's.
+
+.. list-table:: Mean clock arrival at the top's registers (ns)
    :header-rows: 1
 
    * - Clock
-     - Slow
-     - Typical
-     - Fast
+     - T11, global route: slow (range)
+     - typical
+     - fast
+     - T10, sign-off: slow
+     - typical
+     - fast
    * - ``clk``
+     - 4.57 (4.34 to 5.33)
+     - 2.97
+     - 2.09
      - 6.165
      - 3.866
      - 2.627
    * - ``aclk``
+     - 4.35 (4.12 to 4.45)
+     - 2.98
+     - 2.22
      - 5.876
      - 3.780
      - 2.657
    * - ``tck``
+     - 1.76 (1.68 to 1.82)
+     - 1.20
+     - 0.87
      - 1.375
      - 0.861
      - 0.566
 
-The ``aclk`` figures include half of the divider's 0.6 ns window. The
-partition's ``clk`` arrives at its registers 1.931, 1.229 and 0.835 ns
-after its pin at the slow, typical and fast corners (run R5). Both levels'
-hand-off sessions on T10 and R5 gave the same figures as sign-off. Each
-Liberty view also carries ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pins as ``write_timing_model`` computes
-them, which are not this mean.
-
-``clk``, ``rst_n``, ``aclk`` and ``aresetn`` enter together at the middle
-of the north edge (x = 3851 to 3863 um), where the core clock's trunk
-starts and runs west and east along the north strip. ``tck`` and
-``trst_n`` are in the north pin group over the west zone.
-
-The block's registers see each clock later than its port by the insertion
-delay below, which the chip's clock tree must allow for. The mean is the
-arrival that the port budgets count from. ``aclk`` is balanced to the mean
-of ``clk``, and the partitions' registers are balanced to the same mean
-through their own trees.
-
-=========  ==========================  =======  =======
-Clock      Slow                        Typical  Fast
-=========  ==========================  =======  =======
-``clk``    4.57 ns (4.34 to 5.33 ns)   2.97 ns  2.09 ns
-``aclk``   4.35 ns (4.12 to 4.45 ns)   2.98 ns  2.22 ns
-``tck``    1.76 ns (1.68 to 1.82 ns)   1.20 ns  0.87 ns
-=========  ==========================  =======  =======
-
-The figures are the mean, and at the slow corner the range, of the top's
-own registers in run T11 at global route. They are estimates until a
-routed and extracted layout with this trunk is signed off. Run T10's
-database was built before the move, with the clock pins over the west
-zone. Its sign-off gives a mean ``clk`` latency of 6.17, 3.87 and 2.63 ns
-at the slow, typical and fast corners, where the same global-route
-measurement on its tree (run T7) gave 6.36, 4.10 and 2.86 ns.
+T11's figures are the flow's estimates at global route and hold until a
+routed layout with the new trunk is signed off. The manifest of each
+hand-off (see Views) gives the arrival of the database that is handed off,
+and it is the figure to design to. The ``aclk`` figures include half of the
+divider's 0.6 ns window. The partition's ``clk`` arrives at its registers
+1.931, 1.229 and 0.835 ns after its pin at the slow, typical and fast
+corners (run R5). Each Liberty view also carries ``min_clock_tree_path``
+and ``max_clock_tree_path`` on its clock pins as ``write_timing_model``
+computes them, which are not this mean.
 
 Resets
 ------

@@ -56,26 +56,32 @@ module lde_mbist_if #(
   // Command at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_bist_en <= 1'b0;
-      a_men        <= 1'b0;
-      a_wen        <= 1'b0;
-      a_ren        <= 1'b0;
-      b_men        <= 1'b0;
-      b_wen        <= 1'b0;
-      b_ren        <= 1'b0;
-      a_addr       <= '0;
-      b_addr       <= '0;
+      a_men  <= 1'b0;
+      a_wen  <= 1'b0;
+      a_ren  <= 1'b0;
+      b_men  <= 1'b0;
+      b_wen  <= 1'b0;
+      b_ren  <= 1'b0;
+      a_addr <= '0;
+      b_addr <= '0;
     end else begin
-      sram_bist_en <= bist_en;
-      a_men        <= bist_en && bist_men && !bist_port;
-      a_wen        <= bist_en && bist_men && !bist_port && bist_we;
-      a_ren        <= bist_en && bist_men && !bist_port && !bist_we;
-      b_men        <= bist_en && bist_men && bist_port;
-      b_wen        <= bist_en && bist_men && bist_port && bist_we;
-      b_ren        <= bist_en && bist_men && bist_port && !bist_we;
-      a_addr       <= bist_addr;
-      b_addr       <= bist_addr;
+      a_men  <= bist_en && bist_men && !bist_port;
+      a_wen  <= bist_en && bist_men && !bist_port && bist_we;
+      a_ren  <= bist_en && bist_men && !bist_port && !bist_we;
+      b_men  <= bist_en && bist_men && bist_port;
+      b_wen  <= bist_en && bist_men && bist_port && bist_we;
+      b_ren  <= bist_en && bist_men && bist_port && !bist_we;
+      a_addr <= bist_addr;
+      b_addr <= bist_addr;
     end
+  end
+
+  // BIST_EN has no clear, because a core reset in the middle of a run drops
+  // the enables above right after an edge that applied a command. BIST_EN
+  // then falls one edge later from the cleared bist_en, so the macro still
+  // sees every enable low at the edges on both sides of the change.
+  always_ff @(posedge clk) begin
+    sram_bist_en <= bist_en;
   end
 
   // Write data feeds only the macro, so it has no reset

@@ -1,8 +1,10 @@
 // One vote bank: a two-port 512x16 macro and its read-modify-write loop.
 // A vote reads its count through port A at edge r, the read data is
 // registered at the macro pins at r+1 and the incremented count is written
-// through port B at r+2. Writes at r and r+1 to the same word are forwarded
-// into the increment, newest first, so the bank can take a vote every cycle.
+// through port B at r+2. A write at r to the same word is forwarded into the
+// increment, so the bank can take a vote every cycle. The write at r+1 always
+// comes from the bank's other angle and has no forward path, which an
+// assertion here checks.
 // The readout, the clear sweep and MBIST use the same pins.
 module lde_bank (
   input  logic        clk,

@@ -7,6 +7,8 @@ plan, its severity, the fix now in the Craton-LDE specification (or the
 reason for none) and the test or run that covers it. Top bench runs are
 named ``top:NAME`` (``+test=NAME`` of ``lde_top_tb``) and partition bench runs
 ``vote:NAME`` (``lde_vote_tb``). Rows R1 to R6 come from the second review.
+Row L1 came up after RTL freeze, when a core reset in the middle of MBIST
+was tried as a bench run.
 
 First review
 ------------
@@ -233,3 +235,27 @@ Second review
        ``pix_sof`` after it is set, with ``cfg_load`` to the partitions in
        the same cycle.
      - ``top:axil`` (table rewritten during a frame, commit), ``vote:cfg``
+
+After RTL freeze
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``rst_n`` in the middle of an MBIST run cleared each macro's
+       ``BIST_EN`` together with its BIST enables, right after an edge that
+       applied a command, so ``BIST_EN`` changed next to an edge with an
+       enable high and the SRAM wrapper's assertion failed.
+     - medium
+     - ``BIST_EN`` at each macro has no clear and falls one ``clk`` edge
+       after the enables. The run is abandoned, ``MBIST_STATUS`` and the
+       TAP's status return to 0, and the banks are swept (specification,
+       Resets).
+     - ``top:mbist_resets`` and ``vote:mbist_resets``

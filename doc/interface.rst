@@ -216,6 +216,10 @@ Bits     Field         Description
                        other fields do not describe it yet
 =======  ============  =====================================================
 
+These fields are a copy that the core refreshes on every round trip of the
+status crossing, so after ``rst_n`` or ``trst_n`` they catch up with the
+core without a request.
+
 Register map
 ------------
 

@@ -91,12 +91,32 @@ Resets alone:
   records. An AXI transaction in flight completes with OKAY; its write is
   lost if the core had not taken it. A TAP MBIST request in flight is taken
   at most once after the release.
+* ``rst_n`` alone during an MBIST run, started from AXI4-Lite or from the
+  TAP: the run is abandoned. Each macro's BIST memory enables fall with the
+  reset and its ``BIST_EN`` falls one ``clk`` edge later, so the macro still
+  sees every enable low at the edges on both sides of the change, as the
+  SRAM wrapper requires. After the release ``MBIST_STATUS`` reads 0 (pending,
+  running, done and fail all clear), the partitions sweep their banks as
+  after any reset, and frames start after the sweep. A TAP status scan
+  reads all zeros as well once the status crossing has run. A new request is
+  accepted right after the release and runs to done with no fail bit on
+  fault-free memories.
 * ``aresetn`` alone: a transaction in flight ends without a response. Its
   write has either been taken whole by the core or not at all. Frames, the
-  registers and the TAP carry on.
+  registers and the TAP carry on. An MBIST run started from AXI4-Lite
+  carries on as well and ends normally, because ``aresetn`` clears no core
+  register, so ``done`` and ``fail`` are set at its end and can be read
+  through ``MBIST_STATUS`` after the reset.
 * ``trst_n`` alone: the TAP returns to Test-Logic-Reset with IDCODE
   selected. A request already crossing may or may not be taken; it is never
-  taken twice. Frames and registers carry on.
+  taken twice. Frames and registers carry on. An MBIST run started from the
+  TAP ends normally, and a status scan after the reset shows it running and
+  then done with its fail bits.
+
+A partition that sees ``rst_n`` in the middle of MBIST acts on its four
+banks as the top does: the enables fall first and ``BIST_EN`` one edge
+later, the ``bist_fail`` bits clear, and the banks are swept after the
+release.
 
 Frame flow
 ----------

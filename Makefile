@@ -59,7 +59,7 @@ $(VOTE)/pdn.stamp: flow/pdn.tcl flow/lde_vote/pdn.tcl $(COMMON) $(VOTE_SETTINGS)
 $(VOTE)/3_pdn.odb: $(VOTE)/2_floorplan.odb $(VOTE)/pdn.stamp
 	$(call openroad_stage,lde_vote,flow/pdn.tcl,pdn)
 
-$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/4_place.odb: $(VOTE)/3_pdn.odb $(VOTE)/place.stamp

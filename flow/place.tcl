@@ -12,10 +12,20 @@ global_placement -timing_driven -skip_io -density $place_density
 
 source flow/scan_chains.tcl
 
+# Reset tree
+if {[info exists reset_tree_pins]} {
+  source flow/reset_tree.tcl
+  set index 0
+  foreach net [reset_tree::nets $reset_tree_pins $reset_tree_min_sinks] {
+    reset_tree::build $net reset_tree_$index $reset_tree_fanout $reset_tree_cells
+    incr index
+  }
+}
+
 # Repair
 # Setup is repaired here already, because the fanout trees that
 # repair_design builds from single-drive buffers cost several nanoseconds on
-# the wide merge and reset nets until they are sized.
+# the wide merge nets until they are sized.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

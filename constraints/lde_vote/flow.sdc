@@ -1,15 +1,19 @@
 # lde_vote, for implementation
 
-# The functional constraints with scan_en left free, so that placement and
-# repair also see the shift paths. The scan ports only matter in shift, so
-# here they get the whole core period. The reset bypass stays off, since in
-# shift it has 30 ns.
+# The functional constraints with scan_en and test_mode left free, so that
+# placement and repair also see the shift paths and the reset bypass. The
+# bypass is timed from the rst_n pin after the pin's 4.5 ns input budget,
+# which leaves it the 3.97 ns of shift.sdc less the setup uncertainty.
 array set period {clk 8.47}
-array set budget {stream 4.5 control 4.5 test 0.0}
+array set budget {stream 4.5 control 4.5 reset 4.5 test 0.0}
 
 source constraints/lde_vote/clocks.sdc
-
-# Reset pin register in use, not the bypass
-set_case_analysis 0 [get_ports test_mode]
-
 source constraints/lde_vote/ports.sdc
+
+# Test controls
+# Sign-off times scan_en only in shift, at 50 ns after a 20 ns input
+# budget, and holds it at 0 in func and mbist. test_mode is constant in
+# every mode. Both get that shift bound here instead of the core period, so
+# that setup repair works on the functional paths, and keep their hold
+# checks.
+set_max_delay 30.0 -from [get_ports {scan_en test_mode}]

@@ -1,7 +1,7 @@
 # lde_vote, functional mode
 
 array set period {clk 8.47}
-array set budget {stream 4.5 control 4.5 test 4.5}
+array set budget {stream 4.5 control 4.5 reset 4.5 test 4.5}
 
 source constraints/lde_vote/clocks.sdc
 

@@ -28,10 +28,15 @@ budget_ports $clk_outside $budget(stream) \
   {vout_ready cout_ready ecol_in_valid ecol_in_count[*]} \
   {vout_valid vout_x[*] vout_y[*] vout_eof cout_valid cout_data[*] cout_last ecol_out_valid ecol_out_count[*]}
 
-# Configuration, readout and reset
+# Configuration and readout
 budget_ports $clk_outside $budget(control) \
-  {rst_n part_index[*] cfg_sel cfg_we cfg_addr[*] cfg_wdata[*] cfg_load rd_start} \
+  {part_index[*] cfg_sel cfg_we cfg_addr[*] cfg_wdata[*] cfg_load rd_start} \
   {cfg_rdata[*] vote_idle}
+
+# Reset, in the modes that time it as a synchronous input
+if {[info exists budget(reset)]} {
+  budget_ports $clk_outside $budget(reset) {rst_n} {}
+}
 
 # MBIST bus
 budget_ports $clk_outside $budget(control) \

@@ -11,3 +11,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/lde_vote/ports.sdc
+
+# Reset bypass
+# The top bounds rst_n from its own port to every clear by one core period
+# (8.47 ns) with clock latency left out. The partition's share is the
+# 3.97 ns that the pin's functional budget of 4.5 ns leaves, and the top's
+# the 4.5 ns up to the pin. The pin's input delay would count against the
+# bound, so it is zero from the ideal edge. As at the top's reset inputs,
+# the bound replaces the hold check.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_max_delay 3.97 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

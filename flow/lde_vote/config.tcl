@@ -54,6 +54,15 @@ set synchronizer_first_stage {}
 set repair_dont_use {}
 set place_density 0.60
 
+# Reset tree
+# The clears of all 3,786 flops hang on the bypass mux. Leaves drive eight
+# clears each, and the levels above span ever longer wires, so they take
+# larger buffers.
+set reset_tree_pins {RESET_B}
+set reset_tree_min_sinks 64
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Routing
 set top_routing_layer Metal5
 set supply_pin_layer TopMetal1

@@ -7,7 +7,7 @@ TOP_F ?= rtl/vote.f rtl/top.f
 
 VOTE := $(BUILD)/lde_vote
 TOP := $(BUILD)/lde_top
-COMMON := flow/platform.tcl flow/open.tcl
+COMMON := flow/platform.tcl flow/open.tcl flow/slack.tcl
 VOTE_SETTINGS := flow/lde_vote/config.tcl $(wildcard constraints/lde_vote/*.sdc)
 TOP_SETTINGS := flow/lde_top/config.tcl $(wildcard constraints/lde_top/*.sdc)
 
@@ -83,7 +83,7 @@ $(VOTE)/grt.stamp: flow/grt.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 $(VOTE)/5_1_grt.odb: $(VOTE)/5_cts.odb $(VOTE)/grt.stamp
 	$(call openroad_stage,lde_vote,flow/grt.tcl,grt)
 
-$(VOTE)/route.stamp: flow/droute.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/route.stamp: flow/droute.tcl flow/extract.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/5_2_route.odb: $(VOTE)/5_1_grt.odb $(VOTE)/route.stamp
@@ -170,7 +170,7 @@ $(TOP)/grt.stamp: flow/grt.tcl flow/clock_trunk.tcl $(COMMON) $(TOP_SETTINGS) FO
 $(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb $(TOP)/grt.stamp
 	$(call openroad_stage,lde_top,flow/grt.tcl,grt)
 
-$(TOP)/route.stamp: flow/droute.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/route.stamp: flow/droute.tcl flow/extract.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.stamp

@@ -163,3 +163,4 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
 
 save_checkpoint 5_cts
+report_stage_slack cts 5_cts placement

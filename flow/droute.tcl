@@ -25,10 +25,15 @@ check_antennas -report_file $out/reports/route_antenna.rpt
 save_checkpoint 5_2_route
 
 # Reports
-# Extraction drops the router's patches, so it comes after the checkpoint.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction drops the router's patches, and the timer sees its parasitics
+# only once they are read back from SPEF, so they come from a session of
+# their own after the checkpoint, as for the ECO.
+set ::env(CHECKPOINT) 5_2_route
+exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $out/5_2_route_slow.spef
+read_spef -corner fast $out/5_2_route_fast.spef
 report_corners "After detailed route, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/route_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/route_electrical.txt
+report_stage_slack route 5_2_route $out/5_2_route

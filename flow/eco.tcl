@@ -319,3 +319,4 @@ if {$eco_incremental && [sta::worst_slack_scene [sta::find_scene slow] max] < 0}
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/eco_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/eco_hold.txt
+report_stage_slack eco 5_3_eco $out/5_3_eco

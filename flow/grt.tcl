@@ -136,3 +136,4 @@ report_corners "After antenna repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/grt_setup.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/reports/grt_hold.txt
 save_checkpoint 5_1_grt
+report_stage_slack grt 5_1_grt global_routing

@@ -68,6 +68,43 @@ proc save_checkpoint {name} {
   write_db $out/$name.odb
 }
 
+# Slack of a saved stage in reports/STAGE_slack.txt: under the flow's
+# constraints from this session, and under each of the level's slack_modes
+# from a session of its own on the checkpoint, with the same kind of
+# parasitics (placement, global_routing, or the prefix of a slow and a fast
+# SPEF).
+proc report_stage_slack {stage checkpoint parasitics} {
+  global out slack_modes
+  file mkdir $out/reports
+  set report $out/reports/${stage}_slack.txt
+  set file [open $report w]
+  puts $file "$stage, checkpoint $checkpoint, $parasitics parasitics"
+  puts $file [format "%-6s %-5s %10s %10s %10s %10s" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $file [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" flow $corner {*}$figures]
+  }
+  close $file
+  if {[info exists slack_modes]} {
+    set ::env(SLACK_CHECKPOINT) $checkpoint
+    set ::env(SLACK_PARASITICS) $parasitics
+    set ::env(SLACK_TREE) [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set ::env(SLACK_REPORT) $report
+    foreach mode $slack_modes {
+      set ::env(SLACK_MODE) $mode
+      exec openroad -no_splash -exit flow/slack.tcl >@ stdout 2>@ stderr
+    }
+  }
+  set file [open $report]
+  puts -nonewline [read $file]
+  close $file
+}
+
 # A net left without a port or load loses its driver, and the driver's
 # input net the same way back to the tie cell
 proc remove_tie_chain {net} {

@@ -56,3 +56,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repo
 save_image -width 2400 $out/place.png
 
 save_checkpoint 4_place
+report_stage_slack place 4_place placement

@@ -63,6 +63,10 @@ set reset_tree_min_sinks 64
 set reset_tree_fanout 8
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Slack reports
+# Each stage also times its checkpoint in these sign-off modes.
+set slack_modes {func shift}
+
 # Routing
 set top_routing_layer Metal5
 set supply_pin_layer TopMetal1

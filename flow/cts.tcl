@@ -144,6 +144,7 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/
 
 # Repair
 repair_design
+size_output_drivers
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -112,6 +112,7 @@ if {[info exists clock_trunk]} {
 if {[llength $grt_repair]} {
   estimate_parasitics -$repair_parasitics
   repair_design
+  size_output_drivers
   if {"setup" in $grt_repair} {
     repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent
   }

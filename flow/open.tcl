@@ -68,6 +68,57 @@ proc save_checkpoint {name} {
   write_db $out/$name.odb
 }
 
+# Each port buffer goes beside its pin, so that it alone drives the wire on
+# the other side and the wire across the block stays inside. Legalization
+# follows.
+proc move_port_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} continue
+    set inst [[lindex $pins 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set box [$port getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    incr moved
+  }
+  puts "Port buffers moved to their pins: $moved"
+}
+
+# The resizer leaves a slew limit that sits on an output port alone, so
+# the port's driver is sized up here, one step a round, through the level's
+# output_drivers.
+proc size_output_drivers {} {
+  global output_drivers
+  if {![info exists output_drivers]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round < [llength $output_drivers]} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set sized 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} continue
+      set inst [[[$port getNet] getFirstOutput] getInst]
+      set size [lsearch $output_drivers [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $output_drivers] - 1} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $output_drivers [incr size]]]
+      incr sized
+    }
+    if {!$sized} break
+    incr total $sized
+  }
+  puts "Output drivers sized up: $total steps"
+}
+
 # Slack of a saved stage in reports/STAGE_slack.txt: under the flow's
 # constraints from this session, and under each of the level's slack_modes
 # from a session of its own on the checkpoint, with the same kind of

@@ -22,12 +22,18 @@ if {[info exists reset_tree_pins]} {
   }
 }
 
+# Port buffers
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  move_port_buffers
+}
+
 # Repair
 # Setup is repaired here already, because the fanout trees that
 # repair_design builds from single-drive buffers cost several nanoseconds on
 # the wide merge nets until they are sized.
 estimate_parasitics -placement
 repair_design
+size_output_drivers
 repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring

@@ -2,7 +2,24 @@
 # leave the top side of each boundary path at least the same share.
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+
+# Output loads
+# Each is the largest load that the top puts on the port in any of the four
+# copies (run T10, slow extraction, wire and load pins), rounded up to
+# 50 fF. The read-back and status wires run to the top's north strip, and
+# a stream output drives the neighbour's input wire.
+set_load 0.800 [get_ports {cfg_rdata[*]}]
+set_load 0.450 [get_ports {scan_out[*]}]
+set_load 0.300 [get_ports {cout_valid cout_data[*] cout_last}]
+set_load 0.250 [get_ports {vote_idle wcol_out_valid wcol_out_count[*]}]
+set_load 0.200 [get_ports {vin_ready cin_ready}]
+set_load 0.150 [get_ports {bist_fail[*]}]
+set_load 0.100 [get_ports {vout_valid vout_x[*] vout_y[*] vout_eof ecol_out_valid ecol_out_count[*]}]
+
+# Output slew
+# The top's wire to its north strip adds up to 0.94 ns of slew after the
+# pin (run T10), so the outputs keep that much below the kit's 2.51 ns.
+set_max_transition 1.5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

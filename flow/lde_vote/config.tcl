@@ -63,6 +63,16 @@ set reset_tree_min_sinks 64
 set reset_tree_fanout 8
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Port buffers
+# The top's wires to the read-back strip run up to 1.2 mm, so every port
+# buffer sits beside its pin and drives them alone.
+set port_buffers_at_pins 1
+
+# Output drivers
+# Sizes that the driver of an output port steps through until the pin
+# meets the constraints' slew limit
+set output_drivers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Slack reports
 # Each stage also times its checkpoint in these sign-off modes.
 set slack_modes {func shift}

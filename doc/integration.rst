@@ -51,6 +51,60 @@ must give the neighbours' capture paths the budget that their launch paths
 have. Every budget counts from the mean clock arrival at the block's
 registers.
 
+Voting partition
+----------------
+
+The top holds four copies of ``lde_vote`` as hard macros, read through the
+partition's abstract LEF and one Liberty view per corner. The views are
+written from the routed partition with propagated clocks and its extracted
+parasitics, and carry no port budgets or drivers.
+
+The view is written with ``test_mode`` free, so the setup arc of the
+``rst_n`` pin covers both the pin register and the test bypass to the
+clears. OpenSTA's ``write_timing_model`` gives the recovery check through
+the bypass as the rise constraint of that setup arc, not as a recovery arc.
+The fall constraint and the hold arc come from the pin register alone.
+Written from run R5's final database at the slow corner, the rise
+constraint is 3.812 ns with the bypass and -1.125 ns without it.
+
+The arc counts from the partition's ``clk`` pin, so the partition's own
+clock insertion delay (about 2 ns at the slow corner) is already taken off.
+The top's shift constraints bound ``rst_n`` with ``-ignore_clock_latency``,
+and through the view they see the partition's share that much smaller than
+it is. The shift bound of 8.47 ns from the top's ``rst_n`` port to every
+clear is therefore split by budget:
+
+==========================================  ========================
+Part of the path                            Share at the slow corner
+==========================================  ========================
+Top's ``rst_n`` port to each partition pin  4.5 ns
+Partition pin to every clear, recovery in   3.97 ns
+==========================================  ========================
+
+The partition's shift sign-off holds its share. The top's part must be held
+at the top, and flat timing adds the two.
+
+The partition's outputs are constrained with the largest load that the top
+put on each of them in any copy in run T10, from the slow extraction, and
+with a slew limit of 1.5 ns at the pin. The top's wire to its north strip
+added up to 0.94 ns of slew in that run, so a pin at 1.5 ns leaves the far
+end inside the kit's 2.51 ns limit.
+
+==============================================  ============
+Outputs                                         Load
+==============================================  ============
+``cfg_rdata``                                   800 fF
+``scan_out``                                    450 fF
+``cout_*``                                      300 fF
+``vote_idle``, ``wcol_out_*``                   250 fF
+``vin_ready``, ``cin_ready``                    200 fF
+``bist_fail``                                   150 fF
+``vout_*``, ``ecol_out_*``                      100 fF
+==============================================  ============
+
+A top whose wires grow past these loads must buffer them or have the
+partition built again with the new loads.
+
 Test
 ----
 

@@ -350,7 +350,9 @@ Partition budgets
 
 Each partition is signed off with its ports at fixed times after the mean
 clock arrival at its own flops, 4.5 ns each way in ``func`` and ``mbist``
-and 20 ns in ``shift``, and with the same clock uncertainty as the top.
+and 20 ns in ``shift``, and with the same clock uncertainty as the top. In
+``shift`` only ``rst_n`` is bounded instead, by 3.97 ns from the pin to
+every clear.
 ``boundary.tsv`` gives, for every boundary pin, the latest and earliest time
 at which the signal crosses, counted from the mean arrival of ``clk`` at
 that partition's flops. The wire across the boundary counts to the outside,

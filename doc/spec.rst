@@ -55,6 +55,16 @@ request flag, address, data and strobes) are cleared by the core reset, not
 by ``aresetn``. The partitions receive the core reset from the top's
 synchronizer as an ordinary timed input and register it at their pins.
 
+In test mode ``rst_n`` reaches every asynchronous clear straight from the
+pin, and must do so within one ``clk`` period (8.47 ns) at the slow corner.
+The top takes 4.5 ns of that up to each partition's ``rst_n`` pin, the
+pin's functional budget, and the partition the remaining 3.97 ns from its
+pin to its clears. In the partition the pin register and the bypass meet in
+one mux, which drives the 3,786 clears through a buffer tree of four levels
+with at most eight loads on each buffer. The partition's timing view is
+written with ``test_mode`` free, so the setup arc of its ``rst_n`` pin
+includes the bypass.
+
 ``trst_n`` clears the TAP asynchronously, as IEEE 1149.1 expects.
 
 ==========  =====================  ==========================================

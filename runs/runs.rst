@@ -32,6 +32,10 @@ R4     lde_vote  ECO,       c2c7376     -0.365    n/a       +0.052     0        
                  sign-off
 R5     lde_vote  ECO,       eba56f6     +0.052    n/a       +0.047     0         0        552,837          route_partition.rst
                  sign-off
+R6     lde_vote  placement  fb06f34     -0.314    -2.80     -0.355     not run   not run  n/a              reset_tree.rst
+R6     lde_vote  CTS        fb06f34     -0.105    -0.31     +0.164     not run   not run  n/a              reset_tree.rst
+R6     lde_vote  global     fb06f34     -0.148    -1.30     +0.123     0         not run  549,800          reset_tree.rst
+                 route
 T4     lde_top   CTS        45f9243     -2.85     -565.4    +0.012     not run   not run  n/a              cts_route_top.rst
 T5     lde_top   global     c2c7376     -6.79     -799.9    -2.13      7,541     not run  n/a              cts_route_top.rst
                  route
@@ -65,6 +69,8 @@ Other records:
 * ``cts_route_first.rst``: the clock tree and global route of run R1.
 * ``route_partition.rst``: the partition's detailed route, ECOs and
   sign-off runs R2 to R4.
+* ``reset_tree.rst``: the partition's reset tree, its test-mode reset
+  bound, its output loads and run R6.
 * ``clock_trunk_top.rst``: the top's own clock trunk, its power grid
   redrawn on the partitions' pins, and run T7.
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs

@@ -107,7 +107,11 @@ Open, each in `signoff/pending` with its figure:
   mode takes about 6 ns and the partition's, behind its bypass, about
   5.4 ns through nine `buf_1` stages, and the partition's view is written
   with the bypass off. A few nets that cross a partition edge also break
-  the slew limit flat (`runs/flat_timing.rst`).
+  the slew limit flat (`runs/flat_timing.rst`). The partition's flow now
+  builds a reset tree, holds the pin-to-clear path to its 3.97 ns share in
+  shift and drives its outputs for the top's loads (run R6 at global route,
+  2.59 ns, `runs/reset_tree.rst`). Neither level has been rebuilt and
+  signed off with it.
 
 Weaknesses and items not checked:
 

@@ -20,7 +20,7 @@ proc reset_tree::location {iterm} {
 }
 
 # Halves at the median of the wider side, down to 2^depth groups, in an
-# order where every run of 2^k groups shares one corner of the die
+# order where every run of 2^k groups covers one region
 proc reset_tree::halves {points depth} {
   if {$depth == 0 || [llength $points] < 2} {
     return [list $points]

@@ -144,6 +144,7 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/
 
 # Repair
 repair_design
+size_output_drivers
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -163,3 +164,4 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
 
 save_checkpoint 5_cts
+report_stage_slack cts 5_cts placement

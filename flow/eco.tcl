@@ -226,6 +226,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out
 # no diode could bring its antenna ratio down.
 set_dont_touch [get_nets $port_nets]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+size_output_drivers
 # Setup is repaired to a margin for the difference between the estimates of
 # repaired nets and their routes.
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
@@ -319,3 +320,4 @@ if {$eco_incremental && [sta::worst_slack_scene [sta::find_scene slow] max] < 0}
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/eco_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/eco_hold.txt
+report_stage_slack eco 5_3_eco $out/5_3_eco

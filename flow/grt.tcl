@@ -112,6 +112,7 @@ if {[info exists clock_trunk]} {
 if {[llength $grt_repair]} {
   estimate_parasitics -$repair_parasitics
   repair_design
+  size_output_drivers
   if {"setup" in $grt_repair} {
     repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent
   }
@@ -136,3 +137,4 @@ report_corners "After antenna repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/grt_setup.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $out/reports/grt_hold.txt
 save_checkpoint 5_1_grt
+report_stage_slack grt 5_1_grt global_routing

@@ -12,12 +12,28 @@ global_placement -timing_driven -skip_io -density $place_density
 
 source flow/scan_chains.tcl
 
+# Reset tree
+if {[info exists reset_tree_pins]} {
+  source flow/reset_tree.tcl
+  set index 0
+  foreach net [reset_tree::nets $reset_tree_pins $reset_tree_min_sinks] {
+    reset_tree::build $net reset_tree_$index $reset_tree_fanout $reset_tree_cells
+    incr index
+  }
+}
+
+# Port buffers
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  move_port_buffers
+}
+
 # Repair
 # Setup is repaired here already, because the fanout trees that
 # repair_design builds from single-drive buffers cost several nanoseconds on
-# the wide merge and reset nets until they are sized.
+# the wide merge nets until they are sized.
 estimate_parasitics -placement
 repair_design
+size_output_drivers
 repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
@@ -46,3 +62,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repo
 save_image -width 2400 $out/place.png
 
 save_checkpoint 4_place
+report_stage_slack place 4_place placement

@@ -27,6 +27,11 @@ if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
   move_port_buffers
 }
 
+# Level's own placement steps
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # Repair
 # Setup is repaired here already, because the fanout trees that
 # repair_design builds from single-drive buffers cost several nanoseconds on

@@ -15,6 +15,9 @@ RECORDS = 16
 COUNT_MAX = 0xFFFF
 OOR_MAX = 0xFFFF_FFFF
 
+# The 9-bit height field of FRAME_SIZE wraps, so a field of 0 means 512 lines
+LINES_AT_HEIGHT_ZERO = 512
+
 # Padding outside the frame is luma 0, not the zero point, so the lanes see -128
 # there. The folded BIAS1 then matches a zero-padded network in luma.
 PAD_LANE = -128
@@ -68,7 +71,8 @@ class Config:
         _in_range("width", self.width, 4, 1024)
         if self.width % 2:
             raise ValueError(f"width = {self.width} is odd")
-        _in_range("height", self.height, 2, 384)
+        if self.height != LINES_AT_HEIGHT_ZERO:
+            _in_range("height", self.height, 2, 384)
         _in_range("threshold", self.threshold, 0, 255)
         _in_range("shift1", self.shift1, 0, 31)
         _in_range("shift2", self.shift2, 0, 31)
@@ -93,7 +97,7 @@ class Config:
     def register_writes(self):
         self.check()
         writes = [
-            (ADDR_FRAME_SIZE, self.width | self.height << 16),
+            (ADDR_FRAME_SIZE, self.width | (self.height % LINES_AT_HEIGHT_ZERO) << 16),
             (ADDR_THRESHOLD, self.threshold),
             (ADDR_SHIFT, self.shift1 | self.shift2 << 8),
             (ADDR_RHO_OFFSET, self.rho_offset & 0xFFFF),
@@ -151,7 +155,7 @@ class Config:
             angles.append((_signed(entry, 16), _signed(entry >> 16, 16)))
         return cls(
             width=frame_size & 0x7FF,
-            height=frame_size >> 16 & 0x1FF,
+            height=(frame_size >> 16 & 0x1FF) or LINES_AT_HEIGHT_ZERO,
             threshold=image[ADDR_THRESHOLD] & 0xFF,
             shift1=shift & 0x1F,
             shift2=shift >> 8 & 0x1F,

@@ -353,6 +353,24 @@ def test_byte_strobes():
     assert (cfg.width, cfg.height) == (1024, 12)
 
 
+def test_height_field_zero_means_512_lines():
+    cfg = lde.Config.from_register_writes([(0x010, 0x0000_0008)])
+    assert (cfg.width, cfg.height) == (8, 512)
+    assert dict(cfg.register_writes())[0x010] == 0x0000_0008
+
+    # The last line's window reaches the padding below it
+    cfg = centre_tap_config(4, 512, threshold=100)
+    frame = [[0] * 4 for _ in range(512)]
+    frame[0][1] = 200
+    frame[384][3] = 255
+    frame[511][2] = 255
+    assert lde.votes(frame, cfg) == [(1, 0), (3, 384), (2, 511)]
+
+    for height in (1, 385, 511):
+        with pytest.raises(ValueError):
+            lde.Config(width=8, height=height).check()
+
+
 def test_frame_memh(tmp_path):
     path = tmp_path / "pixels.memh"
     lde.write_frame_memh([[0x01, 0x02, 0x03, 0x04], [0xA0, 0xB0, 0xC0, 0xD0]], path)

@@ -29,6 +29,7 @@
   "bench": {
     "top": "lde_vote_tb",
     "files": [
+      "tb/bist_pin_monitor.sv",
       "tb/lde_vote_tb.sv"
     ],
     "inc": [],

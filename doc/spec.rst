@@ -312,6 +312,13 @@ BIST pins, registers the read data at the pins, compares it with the
 background and keeps a sticky fail bit. The 32-bit line buffer uses the
 backgrounds ``0x5555_5555`` and ``0xAAAA_AAAA``.
 
+Every macro sees exactly this sequence at its BIST pins. The commands come
+one per cycle with no gap, the port A half before the port B half, and each
+command enables only its own port. An up element runs through addresses 0
+to 511 and a down element from 511 to 0. An element with two operations
+reads an address and then writes it before it moves on, and a write carries
+its element's background.
+
 A request from ``MBIST_CTRL`` or the TAP is accepted unless a run is pending
 or running. Accepting it clears ``done`` and ``fail`` at once and sets
 ``pending``. The run starts when the frame controller is in Wait. ``done``

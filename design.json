@@ -86,7 +86,8 @@
       "+test=tap",
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=abort"
+      "+test=abort",
+      "+test=mbist_resets"
     ]
   },
   "spec": "doc/spec.rst",

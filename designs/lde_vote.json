@@ -46,7 +46,8 @@
       "+test=merge",
       "+test=cfg",
       "+test=stream",
-      "+test=reset"
+      "+test=reset",
+      "+test=mbist_resets"
     ]
   },
   "spec": "doc/spec.rst",

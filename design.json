@@ -87,7 +87,8 @@
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=abort",
-      "+test=mbist_resets"
+      "+test=mbist_resets",
+      "+test=height_zero"
     ]
   },
   "spec": "doc/spec.rst",

@@ -281,7 +281,10 @@ Bit   Field           Description
 same cycle as it is cleared by a write stays set.
 
 ``FRAME_SIZE``: bits 10:0 ``width`` (even, 4 to 1024), bits 24:16 ``height``
-(2 to 384). Other values give undefined frames.
+(2 to 384). A height field of 0 means 512 lines. Such a frame is sent as 512
+lines of ``width/2`` beats, its votes carry y from 0 to 511, and its records
+are those of any other frame of that size, with padding below line 511.
+Other values give undefined frames.
 
 ``THRESHOLD``: bits 7:0, the probability threshold. A pixel votes when its
 probability is strictly greater.

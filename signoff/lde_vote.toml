@@ -60,4 +60,4 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 [[coverage.exclude]]
 module = "lde_rho"
 text = ["saturated ? 32'hFFFF_FFFF"]
-reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 384 pixels gives at most 3,145,728 per partition"
+reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 512 pixels (a height field of 0) gives at most 4,194,304 per partition"

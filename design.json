@@ -68,7 +68,6 @@
   "bench": {
     "top": "lde_top_tb",
     "files": [
-      "tb/bist_pin_monitor.sv",
       "tb/lde_top_tb.sv"
     ],
     "inc": [],

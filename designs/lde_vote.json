@@ -29,7 +29,6 @@
   "bench": {
     "top": "lde_vote_tb",
     "files": [
-      "tb/bist_pin_monitor.sv",
       "tb/lde_vote_tb.sv"
     ],
     "inc": [],

@@ -37,8 +37,10 @@ output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# The kit's model with the BIST pin monitor bound into it
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bist_pin_monitor.sv"]
 
 # Power on the virus frame, from the first vote accepted to the frame's end.
 # The partition's supply pins on TopMetal1 are its feed points.

@@ -98,29 +98,6 @@ Resets alone:
   selected. A request already crossing may or may not be taken; it is never
   taken twice. Frames and registers carry on.
 
-Resets during an MBIST run:
-
-* ``rst_n`` alone in the middle of a run, started over AXI4-Lite or the TAP,
-  abandons the run. Each macro's BIST memory enables fall with the reset and
-  its ``BIST_EN`` one ``clk`` edge later, so the macro still sees a cycle with
-  every enable low on both sides of the change of ``BIST_EN``. After the
-  release ``MBIST_STATUS`` reads 0 (not pending, running or done, and no
-  fail bit), the partitions sweep their banks as after any reset, and frames
-  start after the sweep. A TAP status scan shows the same values once the
-  status crossing has run. A new request is accepted at once and runs to
-  done with no fail on fault-free memories.
-* ``aresetn`` alone during a run started over AXI4-Lite leaves the run alone,
-  because it clears no core register. The run ends normally, and ``done``
-  and ``fail`` are read through ``MBIST_STATUS`` after the reset. The AXI
-  transaction in flight ends without a response.
-* ``trst_n`` alone during a run started over the TAP leaves the run alone as
-  well. The TAP returns to Test-Logic-Reset with IDCODE selected, and a
-  status scan after the reset shows the run running and then done with its
-  fail bits.
-* In a partition, ``rst_n`` in the middle of MBIST acts on its four banks as
-  at the top. The enables fall first and ``BIST_EN`` an edge later, the fail
-  bits clear, and the banks are swept after the release.
-
 Frame flow
 ----------
 

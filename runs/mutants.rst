@@ -13,6 +13,10 @@ top     093200f     24 of 30    pass         partition modules drawn at the top
 top     95c235e     24 of 30    17 of 20     ``lde_vote`` kept whole at the top
 top     bdcafba     25 of 30    16 of 20     after the two new bench checks
 top     66d2aff     25 of 30    16 of 20     same draw, no survivor reachable from the ports
+vote    e93b7c2     error       error        ``mbist_resets`` fails with no mutant on
+top     e93b7c2     error       error        ``mbist_resets`` fails with no mutant on
+vote    e93b7c2     30 of 30    18 of 20     pass, with the RTL of ``d537806``
+top     e93b7c2     28 of 30    19 of 20     pass, with the RTL of ``d537806``
 ======  ==========  ==========  ===========  ===============================================
 
 At the top, the first draw fell partly inside the partitions, whose
@@ -27,27 +31,50 @@ pulses ``rst_n`` between the two beats of a write (``lde_axil``'s
 bits of the convolution sums reach the records (``lde_conv``'s
 ``group_total``).
 
-The top stays at 25 of 30, below the bar. None of the five survivors of the
-current draw changes anything that the specification defines at the ports,
-so a test written from it cannot catch them:
+The benches of commit ``e93b7c2`` add the BIST pin monitor, the
+``mbist_resets`` runs and the ``height_zero`` run. On the RTL of that commit
+the mutant check does not run, at either level: sign-off needs every run to
+pass with no mutant on, and ``mbist_resets`` fails there (see Craton-LDE
+verification, BIST pins). The last two rows come from a scratch copy of the
+project with ``rtl/`` taken from commit ``d537806``, whose ``lde_mbist_if``
+lets ``BIST_EN`` fall one edge after a core reset. With it every run passes,
+the partition keeps its 30 of 30 and 18 of 20, and the top reaches 28 of
+30 and 19 of 20 on the same draw as before.
+
+The new checks catch three survivors of the earlier top draw and two of its
+control survivors. Each was also built as a patched copy of the RTL and
+seen to fail the run named:
+
+===================================================  ========================================================
+Mutant                                               Caught by
+===================================================  ========================================================
+``lde_line_buf`` ``!flush_busy`` stuck at 1          ``height_zero``: record 0 reads ``02020006`` for
+                                                     ``02040006`` and ``VOTE_COUNT`` 532 for 540, because
+                                                     the near row of line 511 is padded. The ``lines`` run
+                                                     still passes with it.
+Strip stage 2 ``bist_addr[7]`` inverted              ``mbist``: the BIST pin monitor of each bank of
+                                                     partition 2 sees command 0 at address 128
+``bist_port_launch`` inverted                        ``mbist``: every bank sees command 0 on port B
+``bist_we_launch`` stuck at 1 (control)              ``mbist``: every bank sees command 512, a read, as a
+                                                     write
+``bist_port``'s ``phase == RUN`` inverted (control)  ``mbist``: the port B half reaches port A
+===================================================  ========================================================
+
+In the sign-off run the first is caught by ``height_zero`` and the other
+four by ``tap``, the first run of the draw order that starts an MBIST run.
+The control mutant that lets an abort set ``write_pending`` in
+``lde_line_buf`` is caught by ``tap`` as well. The BIST pin monitor sees
+the line buffer's functional write enable high at the edge where
+``BIST_EN`` falls. It was not built as a patched copy. A height field of 0 is now defined as 512 lines (Craton-LDE interface,
+``FRAME_SIZE``), so the first is a real miss and not an undefined case.
+
+Two survivors of the draw over all modules and one control survivor are
+left, none of which changes anything that the specification defines at the
+ports:
 
 ===================================================  ========================================================
 Survivor                                             Why no port shows it
 ===================================================  ========================================================
-``lde_line_buf`` ``!flush_busy`` stuck at 1          During the flush row the row position holds the frame
-                                                     height modulo 512, so the near row is padded wrongly
-                                                     only for a height field of 0 (512 rows). The interface
-                                                     allows heights of 2 to 384 and leaves other values
-                                                     undefined.
-Strip stage 2 ``bist_addr[7]`` inverted              Partition 2 takes every command at address a XOR 0x80.
-                                                     This is a fixed reordering in which the down order is
-                                                     still the reverse of the up order, and the checkerboard
-                                                     background depends only on bit 0, so both algorithms
-                                                     flag the same static faults in either order.
-``bist_port_launch`` inverted                        The partitions run the port B half of the run first and
-                                                     the port A half second. Both halves are complete in
-                                                     either order, so the final fail bits are the same
-                                                     for any static fault.
 First stage of ``u_tap_bridge.u_copied_sync``        After a core reset with ``status_copied`` high, the
 without reset                                        status toggle stays high for one cycle instead of two
                                                      and the second snapshot is taken a cycle earlier. Both
@@ -60,60 +87,26 @@ without reset                                        status toggle stays high fo
                                                      is equivalent in every reachable state. Sign-off's
                                                      proof cuts out instances, and the head register is
                                                      inside one.
+``u_line_out.u_record_skid.out_load`` stuck at 1     The skid's output register reloads while it is empty.
+(control)                                            It never stalls, because the record FIFO holds a whole
+                                                     frame and the next readout waits until the FIFO is
+                                                     empty.
 ===================================================  ========================================================
 
-A fault in a macro model does not help with the two MBIST survivors either.
-``lde_mbist_ctrl`` samples the fail bits once, at the end of the run, so
-``MBIST_STATUS`` shows no partial result whose timing would reveal the order
-of the commands. Only a time-dependent fault, such as a cell that loses its
-value some hundreds of cycles after a write, could tell the two orders apart,
-and the specification does not model those. The sign-off bench also runs on
-the kit's fault-free models and does not reach inside the design. Sign-off
-sets aside a RAM address bit that is inverted at every access, but it did
-not recognise this one, whose banks lie inside the kept partition.
+The tap bridge and the convolution survivors were built as patched copies
+of the RTL and every output of ``lde_top`` but ``scan_out`` (tied low in
+the RTL) was compared, cycle by cycle, with the unmutated design under the
+same bench. The tap bridge was compared over the ``tap``, ``resets`` and
+``mbist`` runs and over 48 core resets at stepped phases of the status
+crossing, each followed by TAP status scans. Half of the resets came right
+after an MBIST run, so that they cleared a status with ``done`` set, and
+half with a TAP MBIST request in flight. The convolution was compared over
+the ``virus``, ``lines``, ``stalls`` (seed 1) and ``abort`` runs. No output
+differed in any of them. These comparisons were made on the RTL of commit
+``66d2aff`` and were not repeated.
 
-We checked the two survivors whose effect is only a matter of timing by
-building each one as a patched copy of the RTL and comparing every output of
-``lde_top`` but ``scan_out`` (tied low in the RTL), cycle by cycle, with the
-unmutated design under the same bench. The tap bridge was compared over the
-``tap``, ``resets`` and ``mbist`` runs and over 48 core resets at stepped
-phases of the status crossing, each followed by TAP status scans. Half of
-the resets came right after an MBIST run, so that they cleared a status with
-``done`` set, and half with a TAP MBIST request in flight. The convolution
-was compared over the ``virus``, ``lines``, ``stalls`` (seed 1) and
-``abort`` runs. No output differed in any of them. The other three survivors
-were judged from the RTL and the specification and not simulated.
-
-A core reset in the middle of an MBIST run could not be used as a test. The
-reset clears the wrapper's ``BIST_EN`` together with the command enables,
-right after an edge at which a command was applied, and this fails the
-assertion in ``lde_sram_512x32`` that every enable is low at the edges on
-both sides of a change of ``BIST_EN``:
-
-.. code-block:: text
-
-   [4849000] %Error: lde_sram_512x32.sv:72: Assertion failed in lde_top_tb.dut.u_line_buf.u_sram: 'assert' failed.
-
-The specification defines ``rst_n`` alone in mid-traffic, and an MBIST run
-is the one kind of traffic that the bench does not reset yet. This stays
-open until the wrapper's rule or the reset behaviour of the MBIST path is
-settled.
-
-The miss stands in ``signoff/pending`` with this figure. Of the control
-survivors, ``bist_we_launch`` stuck at 1 and the inverted ``bist_port``
-condition in ``lde_mbist_ctrl`` are caught by ``tests/mbist_fault/run.sh``
-(each checked on a patched copy: the first misses every partition fault, the
-second the last-read fault), which the mutant count does not include because
-the sign-off bench runs on fault-free memory models. The top's other two
-control survivors act only in states where nothing depends on the result.
-With ``out_load`` of ``u_line_out.u_record_skid`` stuck at 1, the skid's
-output register reloads while it is empty. It never stalls, because the
-record FIFO holds a whole frame and the next readout waits until the FIFO is
-empty. With ``write_pending`` set by an abort, the line buffer writes one
-stale word in the cycle after the abort, and row 0 of the next frame
-rewrites every word before row 1 reads it. The partition's two control
-survivors are ``u_merge.cin_ready`` stuck at 1, which acts only when the
-next frame's west records arrive before this frame's merge ends and has no
-test yet, and a readout FIFO write enable stuck at 1, which writes slots
-that are overwritten before they are read (the FIFO's assertion now checks
-the bound of four that makes this so).
+The partition's two control survivors are ``u_merge.cin_ready`` stuck at 1,
+which acts only when the next frame's west records arrive before this
+frame's merge ends and has no test yet, and a readout FIFO write enable
+stuck at 1, which writes slots that are overwritten before they are read
+(the FIFO's assertion checks the bound of four that makes this so).

@@ -52,7 +52,7 @@ sign-off settings of that commit.
 | Partition outline, starting utilization | about 1.6:1, 52% | 1.656 x 0.953 mm (1.74:1), 52.3% | run P3 |
 | Top outline | about 6.7 x 1.0 mm | 7.714 x 1.119 mm | run P4 |
 | Coverage, lines and branches | 90% | `lde_vote` 100% and 100% (one excluded arm); `lde_top` 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 25 of 30, 16 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | not run on this RTL (`mbist_resets` fails); with the RTL of `d537806`, `lde_vote` 30 of 30, 18 of 20 and `lde_top` 28 of 30, 19 of 20 | sign-off `mutants` |
 | Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R5 and T10 netlists) | `tests/scan_shift` |
 | MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R5 and T10 netlists | `tests/netlist_mbist` |
 | Flat timing of both levels | no violation | fails: shift setup -3.509 ns (reset), slew at 4 boundary pins, and the top's own hold -0.047 ns, T10 with R5 | `scripts/flat_timing.sh` |
@@ -98,9 +98,12 @@ Open, each in `signoff/pending` with its figure:
   with both corners loaded, counts the input budget from another register
   than sign-off does at the fast corner alone, so its hold margin does not
   reach this path (run T10, `runs/fix_top.rst`).
-* Five top mutants survive, so the top catches 25 of 30 against a bar of
-  26. Each was checked against the specification, and none changes what
-  it defines at the ports (`runs/mutants.rst`).
+* The `mbist_resets` runs of both benches fail on this RTL: a core reset
+  in the middle of an MBIST run clears `BIST_EN` together with the command
+  enables, which trips the SRAM wrapper's assertion. Until the RTL is
+  corrected, sign-off's coverage and mutant checks end in an error at both
+  levels, since they need every run to pass (`doc/verification.rst`,
+  `runs/mutants.rst`).
 * Flat timing fails where neither level's sign-off looks. In scan shift
   `rst_n` reaches the flops' asynchronous clears after about 12 ns
   against the one-period bound of 8.47 ns: the top's reset tree in test
@@ -115,9 +118,8 @@ Weaknesses and items not checked:
   10,000 cells does; its extra rule groups ran over five hours on T6 and
   were not run at the top. Density was not checked at either level, and
   no metal fill is drawn.
-* A core reset during an MBIST run trips the SRAM wrapper's assertion on
-  the unchanged RTL (the reset clears `BIST_EN` together with the command
-  enables), so no bench run resets in the middle of MBIST traffic.
+* The top's bench runs take about 41 s together, above the 40 s that
+  sign-off advises for its gate-level and mutant runs.
 * The fix stage's port budgets come from a session with both corners
   loaded, so its hold figure on input ports differs from sign-off's by
   about 0.1 ns.

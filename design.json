@@ -85,7 +85,9 @@
       "+test=tap",
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=abort"
+      "+test=abort",
+      "+test=mbist_resets",
+      "+test=height_zero"
     ]
   },
   "spec": "doc/spec.rst",

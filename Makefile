@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top signoff handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
+.PHONY: FORCE all vote top signoff signoff-vote signoff-top handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
@@ -207,8 +207,19 @@ top-early: $(TOP)/1_synth.v
 	signoff run signoff/lde_top.toml --early $(if $(wildcard $(TOP)/4_place.odb),$(TOP)/4_place.odb,$(TOP)/1_synth.v)
 
 # Sign-off of every level from its final database, then the own checks
-signoff: vote-finish vote-abstract top-finish
-	THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL) scripts/signoff_all.sh
+# The partition's sign-off needs only its own build, so with make -j 2 it
+# runs while the top is built. Each level's part always ends without error
+# and leaves its verdicts to the last part, which fails unless all pass.
+SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL)
+
+signoff-vote: vote-finish vote-abstract
+	$(SIGNOFF_ENV) PART=vote scripts/signoff_all.sh
+
+signoff-top: top-finish
+	$(SIGNOFF_ENV) PART=top scripts/signoff_all.sh
+
+signoff: signoff-vote signoff-top
+	$(SIGNOFF_ENV) PART=own scripts/signoff_all.sh
 
 # Hand-off views of both levels in build/handoff/LEVEL: GDS, LEF, netlist,
 # Liberty and SPEF at the slow, typical and fast corners, and SDC for every

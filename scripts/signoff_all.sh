@@ -1,8 +1,13 @@
 #!/usr/bin/env bash
 # Sign-off of every level, then the project's own checks on the final views.
 # Every step runs even when an earlier one fails; the summary lists each
-# verdict and the script fails unless all of them pass.
+# verdict and the script fails unless all of them pass. With PART=vote or
+# PART=top it runs one level's sign-off alone and keeps its lines for the
+# last part, PART=own, which runs the own checks and the summary, so that
+# the partition's sign-off can run while the top is built.
 set -uo pipefail
+
+PART=${PART:-all}
 
 THREADS=${THREADS:-8}
 BUILD=${BUILD:-build}
@@ -58,14 +63,42 @@ result_line() {
   summary+=("$(printf '%-28s %s' '' "${line:-no result line in $BUILD/own/$name.log} $suffix")")
 }
 
+# One level's lines, kept for the summary
+keep_part() {
+  mkdir -p "$BUILD/signoff"
+  printf '%s\n' "${summary[@]}" > "$BUILD/signoff/summary_$1.txt"
+  exit 0
+}
+
 # Partition, then top
-signoff_step lde_vote signoff/lde_vote.toml -j "$THREADS"
-signoff_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
-  -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
-signoff_step lde_top signoff/lde_top.toml -j "$THREADS"
-signoff_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
-  -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
-  --out "$BUILD/signoff/lde_top_mbist"
+if [[ $PART == all || $PART == vote ]]; then
+  signoff_step lde_vote signoff/lde_vote.toml -j "$THREADS"
+  signoff_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
+    -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
+  [[ $PART == vote ]] && keep_part vote
+fi
+if [[ $PART == all || $PART == top ]]; then
+  signoff_step lde_top signoff/lde_top.toml -j "$THREADS"
+  signoff_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
+    -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
+    --out "$BUILD/signoff/lde_top_mbist"
+  [[ $PART == top ]] && keep_part top
+fi
+
+# Lines of the levels' parts
+if [[ $PART == own ]]; then
+  for level in vote top; do
+    file=$BUILD/signoff/summary_$level.txt
+    if [[ -f $file ]]; then
+      while IFS= read -r line; do
+        summary+=("$line")
+        [[ $line =~ ^[^[:space:]]+[[:space:]]+PASS$ ]] || failed=1
+      done < "$file"
+    else
+      record "signoff_$level" "FAIL (no $file)"
+    fi
+  done
+fi
 
 # Own checks on the final views
 VOTE_RUN=$BUILD/signoff/lde_vote

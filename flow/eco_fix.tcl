@@ -4,15 +4,9 @@ source flow/open.tcl
 set ::clock_tree_built 1
 set from 5_3_eco
 
-# Sign-off's functional constraints
-# The flow's own SDC leaves scan_en free, so its worst paths are scan_en
-# into the tck registers, which sign-off times only in shift at 50 ns. They
-# would take the repair's whole effort here.
 read_db $out/$from.odb
 read_views
 source $platform_dir/setRC.tcl
-read_sdc constraints/$level/func.sdc
-set_propagated_clock [all_clocks]
 avoid_cells
 file mkdir $out/reports
 
@@ -52,6 +46,67 @@ proc changed_nets {before} {
   return $nets
 }
 
+# Edits are legalized with the untouched cells locked, and only the changed
+# nets lose their wires and are routed again, with diode rounds.
+proc route_changes {before extra} {
+  global out antenna_diode antenna_iterations
+  set block [ord::get_db_block]
+  set after [instance_state]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+
+  set touched [dict merge [changed_nets $before] $extra]
+  foreach {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO fix: [expr {[llength [$block getInsts]] - [dict size $before]}] new instances, [dict size $touched] nets to route again"
+  detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < $antenna_iterations} {
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
+    incr antenna_round
+  }
+  check_antennas -report_file $out/reports/fix_antenna.rpt
+  global_connect
+  save_checkpoint 5_4_fix
+}
+
+# Parasitics
+# Nets named in changed take Steiner estimates at the extraction's corner
+# factors, every other net the checkpoint's extracted parasitics. A net that
+# the next repair changes is estimated the same way.
+proc read_parasitics {checkpoint changed} {
+  global out
+  estimate_parasitics -placement
+  read_spef -corner slow $out/${checkpoint}_slow.spef
+  read_spef -corner fast $out/${checkpoint}_fast.spef
+  foreach name [dict keys $changed] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database in memory.
+proc extract {checkpoint} {
+  set ::env(CHECKPOINT) $checkpoint
+  exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+}
+
 # Guides of the routed database, kept in memory by the incremental router
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
 foreach {layer adjustment} $layer_adjustment {
@@ -68,6 +123,7 @@ set block [ord::get_db_block]
 # diodes behind a buf_4 (5.6 ns of slew). Diodes away from the port move to
 # the buffer's output, beside the pins that they protect.
 set moved_diodes 0
+set diode_nets {}
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
   set net [$port getNet]
@@ -90,6 +146,8 @@ foreach port [$block getBTerms] {
     $pin disconnect
     $pin connect $inner
     incr moved_diodes
+    dict set diode_nets [$net getName] $net
+    dict set diode_nets [$inner getName] $inner
   }
 }
 puts "ECO fix: $moved_diodes diodes moved from input port nets to their buffers' outputs"
@@ -141,9 +199,8 @@ foreach net [$block getNets] {
   puts "ECO fix: [$net getName] splits [llength $far] far pins to clk_split_$split_clocks at ($x, $y)"
 }
 
-# Parasitics
-# Nets that the fixes change take Steiner estimates at the extraction's
-# corner factors, every other net its extracted parasitics.
+# Estimates take the extraction's corner factors, so that they compare with
+# the extracted nets around them.
 foreach {corner scale} {slow 1.12 fast 0.88} {
   set scene [sta::find_scene $corner]
   set resistance [est::wire_signal_resistance $scene]
@@ -157,21 +214,38 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     est::set_layer_rc_cmd $layer $scene $resistance $capacitance
   }
 }
-estimate_parasitics -placement
-read_spef -corner slow $out/${from}_slow.spef
-read_spef -corner fast $out/${from}_fast.spef
-foreach name [dict keys [changed_nets $before]] {
-  est::estimate_parasitic_net [get_nets $name]
-}
+
+# The nets that gave or took a diode count as changed, because their
+# extracted wires still run to the diode. On the AXI inputs in run T10 that
+# left 133 fF on each port net.
+set changed [dict merge [changed_nets $before] $diode_nets]
+read_parasitics $from $changed
+
+# Sign-off's functional constraints
+# The port budgets count from the register that sign-off picks at the fast
+# corner alone, found in a session of its own on the extracted checkpoint.
+# With both corners loaded and no parasitics read yet, the constraints picked
+# another one, 11 ps later at the fast corner on aclk (run T10). At the slow
+# corner the fast corner's register can lie up to 88 ps from sign-off's own
+# pick there, which only the port paths see (0.32 ns of setup or more in
+# T10). The SPEF is read again after the constraints, because their port
+# loads change the nets' reduced models.
+set ::env(CHECKPOINT) $from
+set ::env(CORNER) fast
+exec openroad -no_splash -exit flow/port_reference.tcl >@ stdout 2>@ stderr
+source $out/port_reference_fast.tcl
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+read_parasitics $from $changed
 report_corners "Routed, extracted, functional mode"
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/reports/fix_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out/reports/fix_hold_before.txt
 report_check_types -max_slew -max_capacitance -violators -scenes slow > $out/reports/fix_electrical_before.txt
 
-# Repair
-# Port nets keep their buffers beside the ports. Setup is repaired by sizing
-# alone, which changes no connection. The ECO's repair worked to the flow's
-# SDC, whose worst paths left out the clock-gate enables.
+# Electrical repair
+# Port nets keep their buffers beside the ports. The repair skips nets under
+# case analysis, but sign-off limits their slew too, and test_mode runs 6 mm
+# to the partitions.
 set port_nets {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -180,52 +254,48 @@ foreach port [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
-
-# The repair skips nets under case analysis, but sign-off limits their slew
-# too, and test_mode runs 6 mm to the partitions.
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $held
-repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-  -setup_margin $eco_fix_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_fix_hold_margin -setup_margin $eco_fix_setup_margin
 unset_dont_touch [get_nets $port_nets]
-report_corners "Repaired, extracted and estimated"
 
-# Placement
-# Cells that the fixes left alone stay where they are.
-set after [instance_state]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+# The edits so far are routed and extracted before the timing repair, so
+# that hold is repaired on the routes of every net but the repair's own.
+# Estimated, the long nets of the diodes and of the slew buffers came out up
+# to 0.13 ns slower than routed at the fast corner in T10, which hid hold
+# misses behind them.
+route_changes $before $diode_nets
+extract 5_4_fix
+read_parasitics 5_4_fix {}
+report_corners "Electrical fixes routed, extracted"
 
-# Routing of the changed nets
-set touched [changed_nets $before]
-foreach {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Timing repair
+# Setup is repaired by sizing alone, which changes no connection. Hold
+# buffers keep the setup margin.
+proc repair_hold_round {title} {
+  global port_nets eco_fix_setup_margin eco_fix_hold_margin
+  global_route -start_incremental
+  set before [instance_state]
+  set_dont_touch [get_nets $port_nets]
+  if {$title eq "first"} {
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+      -setup_margin $eco_fix_setup_margin -repair_tns 100
   }
+  repair_timing -hold -hold_margin $eco_fix_hold_margin -setup_margin $eco_fix_setup_margin
+  unset_dont_touch [get_nets $port_nets]
+  report_corners "Repaired ($title round), routed and estimated"
+  route_changes $before {}
+  extract 5_4_fix
+  read_parasitics 5_4_fix {}
+  report_corners "Repaired ($title round) and routed, extracted"
 }
-puts "ECO fix: [expr {[llength [$block getInsts]] - [dict size $before]}] new instances, [dict size $touched] nets to route again"
-detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
-set antenna_round 0
-while {[check_antennas] && $antenna_round < $antenna_iterations} {
-  repair_antennas $antenna_diode
-  detailed_route -output_drc $out/reports/fix_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_round
+
+# A second round repairs what the routes of the first round's buffers left
+# short of hold.
+repair_hold_round first
+if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0} {
+  repair_hold_round second
 }
-check_antennas -report_file $out/reports/fix_antenna.rpt
-global_connect
-save_checkpoint 5_4_fix
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/reports/fix_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out/reports/fix_hold.txt

@@ -1,2 +1,2 @@
 # Pixel input, west edge
-budget_ports [at_mean_arrival clk] $budget(pix) {pix_valid pix_data[*] pix_sof pix_eol} {pix_ready}
+budget_ports [port_reference clk] $budget(pix) {pix_valid pix_data[*] pix_sof pix_eol} {pix_ready}

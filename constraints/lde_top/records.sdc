@@ -1,2 +1,2 @@
 # Line records, east edge
-budget_ports [at_mean_arrival clk] $budget(line) {line_ready} {line_valid line_data[*] line_last}
+budget_ports [port_reference clk] $budget(line) {line_ready} {line_valid line_data[*] line_last}

@@ -1,2 +1,2 @@
 # TAP, north edge
-budget_ports [at_mean_arrival tck] $budget(tap) {tap_tms tap_tdi} {tap_tdo}
+budget_ports [port_reference tck] $budget(tap) {tap_tms tap_tdi} {tap_tdo}

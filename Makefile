@@ -145,7 +145,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FO
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 	$(call openroad_stage,lde_top,flow/pdn.tcl,pdn)
 
-$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp

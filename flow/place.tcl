@@ -11,6 +11,9 @@ buffer_ports
 global_placement -timing_driven -skip_io -density $place_density
 
 source flow/scan_chains.tcl
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
 
 # Repair
 # Setup is repaired here already, because the fanout trees that

@@ -66,6 +66,15 @@ set synchronizer_first_stage {*_sync.meta$* *_reset.stage1$*}
 # 0.6 ns a stage at the slow corner on the top's long register-file nets.
 set repair_dont_use {sg13g2_buf_1}
 set place_density 0.60
+# A partition output net longer than the reach gets a buffer beside its pin.
+set partition_output_reach 1000.0
+set partition_output_buffer sg13g2_buf_8
+# Reset trees: each net after a test-mode mux with its reset port, the
+# fanout limit of the kit's Liberty, and the buffers of the leaves, of the
+# inner levels and of the root
+set reset_nets {core_rst_n rst_n axi_rst_n aresetn}
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 set top_routing_layer TopMetal1

@@ -48,11 +48,19 @@ T9     lde_top   fix,       0f061df     -0.030    n/a       -0.019     0        
                  sign-off
 T10    lde_top   fix,       65e10d5     +0.030    n/a       -0.047     0         0        557,275          fix_top.rst
                  sign-off
+T11    lde_top   fix,       3cc5e41     +0.033    n/a       +0.030     n/a       not run  n/a              hold_reset_top.rst
+                 extracted
+T12    lde_top   placement  265ffc5     0.00      0.00      n/a        not run   not run  n/a              hold_reset_top.rst
+T12    lde_top   CTS        265ffc5     -0.462    -1.086    -0.206     not run   not run  n/a              hold_reset_top.rst
+T12    lde_top   global     265ffc5     +0.149    0.000     -0.230     0         not run  n/a              hold_reset_top.rst
+                 route
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from
 ``scan_en``, which the implementation constraints leave free and the
-sign-off modes hold constant.
+sign-off modes hold constant. From T12 on, those constraints bound
+``scan_en`` and ``test_mode`` by shift's 30 ns. T11 is the fix stage alone,
+on T10's ECO database, with the flow's own extraction at both corners.
 
 P1 and P2 ran on a working tree between the commits named, with the
 synthesis settings of their record. "n/a" marks a figure that the run's
@@ -70,3 +78,6 @@ Other records:
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs
   T1 to T6.
 * ``mutants.rst``: the mutation runs of both benches and their survivors.
+* ``hold_reset_top.rst``: the fix stage's parasitics and port references
+  matched to sign-off, its hold margin, the top's reset trees and the
+  flow's scan constraints, runs T11 and T12.

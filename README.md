@@ -94,10 +94,16 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 * The top's hold on one AXI input endpoint (`axil_araddr[7]` into
-  `u_axil.ar_addr[7]`, -0.047 ns at the fast corner). The fix session,
-  with both corners loaded, counts the input budget from another register
-  than sign-off does at the fast corner alone, so its hold margin does not
-  reach this path (run T10, `runs/fix_top.rst`).
+  `u_axil.ar_addr[7]`, -0.047 ns at the fast corner, run T10). The fix
+  session read those port nets from a SPEF that still ran them to their
+  moved diodes, its fast SPEF at 0.786 of the extracted capacitance, and
+  its port references from both corners before any parasitics. With all
+  three corrected it agrees with sign-off on every hold endpoint of T10.
+  The fix stage with these changes, run on T10's ECO database (run T11),
+  reads +0.030 ns of hold and +0.033 ns of setup in one-corner sessions
+  on its own extraction, with 192 hold buffers in place of 1,791. T11 has
+  not been finished or signed off (run record "Hold at the fix stage,
+  reset trees and flow constraints of the top").
 * Five top mutants survive, so the top catches 25 of 30 against a bar of
   26. Each was checked against the specification, and none changes what
   it defines at the ports (`runs/mutants.rst`).
@@ -107,7 +113,12 @@ Open, each in `signoff/pending` with its figure:
   mode takes about 6 ns and the partition's, behind its bypass, about
   5.4 ns through nine `buf_1` stages, and the partition's view is written
   with the bypass off. A few nets that cross a partition edge also break
-  the slew limit flat (`runs/flat_timing.rst`).
+  the slew limit flat (`runs/flat_timing.rst`). The top's flow now builds
+  a reset tree behind each test-mode mux and times the bypass against
+  the top's 4.5 ns up to the partitions' pins, and buffers every partition
+  output longer than 1 mm at its pin. Through global route (run T12)
+  `rst_n` reaches the partitions' pins in at most 3.28 ns. No routed top
+  with these changes has been timed flat.
 
 Weaknesses and items not checked:
 
@@ -118,9 +129,9 @@ Weaknesses and items not checked:
 * A core reset during an MBIST run trips the SRAM wrapper's assertion on
   the unchanged RTL (the reset clears `BIST_EN` together with the command
   enables), so no bench run resets in the middle of MBIST traffic.
-* The fix stage's port budgets come from a session with both corners
-  loaded, so its hold figure on input ports differs from sign-off's by
-  about 0.1 ns.
+* The fix stage counts the port budgets from the register that sign-off
+  picks at the fast corner. At the slow corner that register can lie up
+  to 88 ps from sign-off's own pick there, which only the port paths see.
 * The top's clock reaches its registers at about 6.2 ns at the slow corner
   through a 24-stage trunk; the balance holds both corners within about
   0.3 ns, but the latency costs clock power (18.9 mW) and OCV margin.

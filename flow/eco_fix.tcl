@@ -113,7 +113,10 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $out/reports/congestion_fix.rpt
-global_route -start_incremental
+# Without a report file of its own, the incremental start writes its
+# congestion report to a file named after a stale argument in the folder
+# where the stage runs.
+global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
 set before [instance_state]
 set block [ord::get_db_block]
 
@@ -274,8 +277,8 @@ report_corners "Electrical fixes routed, extracted"
 # Setup is repaired by sizing alone, which changes no connection. Hold
 # buffers keep the setup margin.
 proc repair_hold_round {title} {
-  global port_nets eco_fix_setup_margin eco_fix_hold_margin
-  global_route -start_incremental
+  global out port_nets eco_fix_setup_margin eco_fix_hold_margin
+  global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
   set before [instance_state]
   set_dont_touch [get_nets $port_nets]
   if {$title eq "first"} {

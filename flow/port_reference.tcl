@@ -17,6 +17,9 @@ read_spef $out/${checkpoint}_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 
+if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+  error "the constraints picked no reference register at $corner"
+}
 set result [open $out/port_reference_$corner.tcl w]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]*),(.*)$} $key -> clock pin

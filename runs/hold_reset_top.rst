@@ -14,8 +14,9 @@ Hold on the AXI inputs
 
 We timed T10's routed database in sessions set up like the fix stage and
 compared every endpoint with a session set up like sign-off (one corner,
-sign-off's SPEF and the functional constraints). The sign-off replica gives
--0.0467 ns on ``ar_addr[7]``, as sign-off's report does. Three things made
+sign-off's SPEF and the functional constraints). The sign-off replica
+gives sign-off's own slack on each of the 20 paths of its fast and slow
+hold reports, -0.0467 ns on ``ar_addr[7]`` among them. Three things made
 the fix session read that path too well or too badly:
 
 * The fix stage moves diodes from the input port nets to the port buffers'

@@ -185,9 +185,10 @@ global placement. The loads are split in halves across the longer side of
 their spread until each group has eight, a buffer goes to the group's
 centre, and the buffers are grouped the same way up to a root beside the
 mux. ``core_rst_n`` got 548 buffers in four levels and ``axi_rst_n`` 16 in
-three. The reset port's own buffer is moved beside the port, since global
-placement had drawn it 1.4 mm away, behind the port's ``buf_2`` driver
-model (0.8 ns).
+three. The reset port's own buffer is moved beside the port. In a first
+placement without that, global placement drew it 3.1 mm east to the mux,
+and the port's net ran 1.4 mm to the first repeater behind the port's
+``buf_2`` driver model (0.8 ns).
 
 ``scan_en`` and ``test_mode`` now get shift's 30 ns from the port (50 ns
 less the 20 ns budget) in place of the core period, with their hold checks.

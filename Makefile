@@ -145,7 +145,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FO
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 	$(call openroad_stage,lde_top,flow/pdn.tcl,pdn)
 
-$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp
@@ -187,7 +187,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/eco.stamp
 
 # Last fixes to sign-off's functional constraints, on the ECO's extracted
 # parasitics
-$(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl flow/port_reference.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(TOP)/fix.stamp

@@ -70,6 +70,15 @@ set synchronizer_first_stage {*_sync.meta$* *_reset.stage1$*}
 # 0.6 ns a stage at the slow corner on the top's long register-file nets.
 set repair_dont_use {sg13g2_buf_1}
 set place_density 0.60
+# A partition output net longer than the reach gets a buffer beside its pin.
+set partition_output_reach 1000.0
+set partition_output_buffer sg13g2_buf_8
+# Reset trees: each net after a test-mode mux with its reset port, the
+# fanout limit of the kit's Liberty, and the buffers of the leaves, of the
+# inner levels and of the root
+set reset_nets {core_rst_n rst_n axi_rst_n aresetn}
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 set top_routing_layer TopMetal1
@@ -152,14 +161,18 @@ set eco_incremental 1
 # Last fixes, timed to the functional mode
 # Diodes farther than the reach from an input port belong to its buffer's
 # side. Clock leaves longer than the clock reach get a buffer by their
-# registers past half of it. Hold takes a larger margin than in the ECO:
-# input paths came out 0.11 to 0.14 ns below the fix session's figure in
-# sign-off (runs T8 and T9), whose port budgets count from a register
-# chosen at the fast corner alone. Hold buffers keep the setup margin, as
-# in T9 they took 30 ps from a setup path.
+# registers past half of it. Hold buffers keep the setup margin, as in T9
+# they took 30 ps from a setup path.
 set eco_fix_port_reach 50.0
 set eco_fix_clock_reach 900.0
 set eco_fix_clock_buffer sg13g2_buf_8
 set eco_fix_setup_margin 0.1
-set eco_fix_hold_margin 0.15
+# The hold margin covers the estimates of the repair's own nets. On T10's
+# routed database, with every other net extracted, estimating the nets of
+# the fix's hold buffers put the fix session's hold at most 19 ps above
+# sign-off's at the endpoints below 0.3 ns. One more endpoint read 0.11 ns
+# above, behind a long net that a hold buffer shares, and still passed at
+# 0.15 ns. The margin is twice the 19 ps, since the buffers move again in
+# legalization, and a second round repairs what the routes leave short.
+set eco_fix_hold_margin 0.04
 set finish_from 5_4_fix

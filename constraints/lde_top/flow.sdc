@@ -25,9 +25,11 @@ source constraints/lde_top/resets.sdc
 set_max_delay 30.0 -from [get_ports {scan_en test_mode}]
 
 # Reset bypass at the partitions
-# In shift, rst_n must reach every clear within the bound of resets.sdc.
-# Each partition takes 3.97 ns of it from its rst_n pin, which leaves the
-# top 4.5 ns up to the pin. The partition's view checks the pin against its
-# clock with a setup time of -1.13 ns at the slow corner, which a bound to
-# the pin gives back, so the bound is set that much lower.
-set_max_delay 3.37 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins */rst_n]
+# In shift, rst_n must reach every clear within the 8.47 ns bound of
+# resets.sdc, the partitions' clears included. The partition's view is
+# written with its bypass in use, so its setup time on rst_n carries the
+# partition's path to its clears less its own clock insertion delay (1.93 ns
+# at the slow corner in run R5), which the bound ignores. A bound of 8.47 ns
+# less that insertion delay therefore holds the whole path from the port to
+# the partitions' clears.
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins */rst_n]

@@ -236,10 +236,10 @@ handoff: $(VOTE)/$(VOTE_FINAL).gds $(TOP)/$(TOP_FINAL).gds
 
 # Continuous integration: the README's test command
 # The top's bench and mutants take longest, so they run beside the
-# partition's and the layout steps, on 8, 3 and 4 threads.
-CI_TOP_JOBS ?= 8
+# partition's and the layout steps, on 10, 3 and 2 threads.
+CI_TOP_JOBS ?= 10
 CI_VOTE_JOBS ?= 3
-CI_FLOW_THREADS ?= 4
+CI_FLOW_THREADS ?= 2
 
 ci:
 	$(MAKE) --no-print-directory -O -j 4 ci-model ci-bench-top ci-bench-vote ci-layout

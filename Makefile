@@ -115,6 +115,15 @@ $(VOTE)/abstract/lde_vote.lef: $(VOTE)/6_final.gds $(VOTE)/abstract.stamp
 	    > $(VOTE)/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/abstract_$$corner.log; exit 1; }; \
 	done
 
+# The top reads the partition's views: its placement and tree follow the
+# LEF's contents, and its ECO and fix stages the Liberty's, so that a new
+# partition database with the same views leaves the top as it is.
+$(VOTE)/lef.stamp: $(VOTE)/abstract/lde_vote.lef FORCE
+	@$(stamp)
+
+$(VOTE)/lib.stamp: $(VOTE)/abstract/lde_vote.lef FORCE
+	@scripts/stamp.sh $@ $(VOTE)/abstract/lde_vote_slow.lib $(VOTE)/abstract/lde_vote_typ.lib $(VOTE)/abstract/lde_vote_fast.lib
+
 vote-check: $(VOTE)/4_place.odb
 	LEVEL=lde_vote OUT=$(VOTE) openroad -no_splash -exit scripts/check_floorplan.tcl
 
@@ -136,7 +145,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 $(TOP)/floorplan.stamp: flow/floorplan.tcl flow/lde_top/outline.tcl flow/lde_top/floorplan.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(VOTE)/abstract/lde_vote.lef $(TOP)/floorplan.stamp
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(VOTE)/lef.stamp $(TOP)/floorplan.stamp
 	$(call openroad_stage,lde_top,flow/floorplan.tcl,floorplan)
 
 $(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FORCE
@@ -161,7 +170,7 @@ top-finish: $(TOP)/6_final.gds
 $(TOP)/cts.stamp: flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(VOTE)/abstract/lde_vote.lef $(TOP)/cts.stamp
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(VOTE)/lef.stamp $(TOP)/cts.stamp
 	$(call openroad_stage,lde_top,flow/cts.tcl,cts)
 
 $(TOP)/grt.stamp: flow/grt.tcl flow/clock_trunk.tcl $(COMMON) $(TOP_SETTINGS) FORCE
@@ -181,7 +190,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.stamp
 $(TOP)/eco.stamp: flow/extract.tcl flow/eco.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/eco.stamp
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(VOTE)/lib.stamp $(TOP)/eco.stamp
 	CHECKPOINT=5_2_route $(call openroad_stage,lde_top,flow/extract.tcl,extract)
 	$(call openroad_stage,lde_top,flow/eco.tcl,eco)
 
@@ -190,7 +199,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/eco.stamp
 $(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl flow/port_reference.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(TOP)/fix.stamp
+$(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(VOTE)/lib.stamp $(TOP)/fix.stamp
 	CHECKPOINT=5_3_eco $(call openroad_stage,lde_top,flow/extract.tcl,extract_eco)
 	$(call openroad_stage,lde_top,flow/eco_fix.tcl,eco_fix)
 

@@ -227,6 +227,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out
 set_dont_touch [get_nets $port_nets]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 size_output_drivers
+size_overloaded_drivers
 # Setup is repaired to a margin for the difference between the estimates of
 # repaired nets and their routes.
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent

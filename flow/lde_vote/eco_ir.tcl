@@ -1,0 +1,29 @@
+# lde_vote: hot-spot ECO settings
+
+# Where the straps go
+# Rows within this depth of a bank's pin edge get straps on both rails. The
+# extra windows are the band's own peaks on the maps of run R5 (virus frame
+# and MBIST), in um.
+set ir_edge_depth 80.0
+set ir_windows {
+  {420.0 410.0 560.0 510.0}
+  {540.0 590.0 720.0 640.0}
+  {960.0 470.0 1150.0 510.0}
+}
+
+# Straps and via stacks
+# A strap lies on Metal5 over a rail and runs from its net's TopMetal1
+# column to the next, where it joins the column's own via stack. The new
+# stacks take four cuts a level, so each fits between two Metal2 wires.
+set ir_strap_layer Metal5
+set ir_strap_width 1.2
+set ir_stack_cuts 4
+set ir_stack_pitch 6.0
+set ir_column_clearance 1.0
+set ir_shortest_piece 10.0
+
+# Nets that may be routed again
+# A strap or stack never touches a clock net, or a net on a path with less
+# slack than this on the frozen layout's extracted parasitics.
+set ir_setup_keep 0.30
+set ir_hold_keep 0.15

@@ -206,6 +206,48 @@ top-check: $(TOP)/4_place.odb
 top-early: $(TOP)/1_synth.v
 	signoff run signoff/lde_top.toml --early $(if $(wildcard $(TOP)/4_place.odb),$(TOP)/4_place.odb,$(TOP)/1_synth.v)
 
+# Hot-spot ECO, after the frozen flow
+# Local straps and via stacks where the drop maps peak, on the finished
+# layout, with checkpoints of their own (7_ir) so that the frozen flow's
+# databases stay as they are. The top keeps its layout and takes the
+# partition's ECO views and GDS.
+.PHONY: vote-ir top-ir
+vote-ir: $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef
+top-ir: $(TOP)/7_ir.gds
+
+$(VOTE)/eco_ir.stamp: flow/extract.tcl flow/eco_ir.tcl flow/lde_vote/eco_ir.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/7_ir.odb: $(VOTE)/6_final.gds $(VOTE)/eco_ir.stamp
+	CHECKPOINT=6_final $(call openroad_stage,lde_vote,flow/extract.tcl,extract_final)
+	$(call openroad_stage,lde_vote,flow/eco_ir.tcl,eco_ir)
+
+$(VOTE)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/7_ir.gds: $(VOTE)/7_ir.odb $(VOTE)/stream_ir.stamp
+	CHECKPOINT=7_ir GDS=7_ir BLOCK_GDS=7_ir BLOCK_VIEWS=ir/abstract \
+	  $(call openroad_stage,lde_vote,flow/stream.tcl,stream_ir)
+
+# The abstract script reads 6_final from its folder, so the ECO's views are
+# written in a folder whose 6_final is the ECO's database. The top was laid
+# out with the frozen LEF, which the ECO must leave as it was.
+$(VOTE)/ir/abstract/lde_vote.lef: $(VOTE)/7_ir.gds $(VOTE)/abstract/lde_vote.lef $(VOTE)/abstract.stamp
+	mkdir -p $(VOTE)/ir/abstract
+	ln -sf ../7_ir.odb $(VOTE)/ir/6_final.odb
+	for corner in fast typ slow; do \
+	  CORNER=$$corner LEVEL=lde_vote OUT=$(VOTE)/ir THREADS=$(THREADS) openroad -no_splash -exit flow/abstract.tcl \
+	    > $(VOTE)/ir/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/ir/abstract_$$corner.log; exit 1; }; \
+	done
+	cmp $(VOTE)/abstract/lde_vote.lef $@
+
+$(TOP)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef $(TOP)/stream_ir.stamp
+	CHECKPOINT=6_final GDS=7_ir BLOCK_GDS=7_ir BLOCK_VIEWS=ir/abstract \
+	  $(call openroad_stage,lde_top,flow/stream.tcl,stream_ir)
+
 # Sign-off of every level from its final database, then the own checks
 signoff: vote-finish vote-abstract top-finish
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff_all.sh

@@ -456,16 +456,31 @@ if {[dict size $touched]} {
 }
 
 # Antennas
-# The router's repair can lengthen a neighbour's wires too. Jumpers to a
-# higher layer mend such a net without a diode, so every cell stays.
-set antenna_round 0
-while {[check_antennas] && $antenna_round < $antenna_iterations} {
+# The router's repair lengthens some neighbours' wires too. A round of
+# jumpers to a higher layer comes first, since it keeps every cell. Diodes
+# need free sites, so the fill goes while they are placed and comes back
+# after.
+if {[check_antennas]} {
   repair_antennas $antenna_diode -jumper_only
   detailed_route -output_drc $out/reports/eco_ir_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_round
 }
+set antenna_round 0
+set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $antenna_diode]]
+if {[check_antennas]} {
+  remove_fillers
+  while {[check_antennas] && $antenna_round < $antenna_iterations} {
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $out/reports/eco_ir_drc.rpt -droute_end_iter 64 -verbose 1
+    incr antenna_round
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $antenna_diode]] - $diodes_before}]
+puts "ECO IR: $antenna_round rounds of diodes, $diodes diodes"
 if {[check_antennas -report_file $out/reports/eco_ir_antenna.rpt]} {
-  error "antenna violations remain after $antenna_round rounds of jumpers"
+  error "antenna violations remain after $antenna_round rounds of diodes"
 }
 set report [open $out/reports/eco_ir_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]

@@ -33,3 +33,17 @@ lde_vote,setup_slack_ns,0.052454
 lde_vote,synth_cells,26095
 lde_vote,timed_endpoints,35889
 lde_vote,wire_length_um,1.84236e+06
+lde_vote_ir,bench_workload_end_ns,420747
+lde_vote_ir,bench_workload_start_ns,4429.8
+lde_vote_ir,cell_area_um2,552864
+lde_vote_ir,core_area_um2,1.538e+06
+lde_vote_ir,die_area_um2,1.57744e+06
+lde_vote_ir,excepted_endpoints,0
+lde_vote_ir,exceptions,6
+lde_vote_ir,hold_slack_ns,0.046842
+lde_vote_ir,period_ns,8.47
+lde_vote_ir,power_mw,25.6748
+lde_vote_ir,setup_slack_ns,0.054314
+lde_vote_ir,synth_cells,26095
+lde_vote_ir,timed_endpoints,35889
+lde_vote_ir,wire_length_um,1.84351e+06

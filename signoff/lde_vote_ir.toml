@@ -1,0 +1,78 @@
+# Craton-LDE voting partition after the hot-spot ECO (make vote-ir)
+include = "signoff/lde_vote.limits.toml"
+design = "designs/lde_vote.json"
+
+[files]
+synth = "build/lde_vote/1_synth.v"
+odb = "$layout/7_ir.odb"
+gds = "$layout/7_ir.gds"
+
+# The ECO adds straps and via stacks to the finished layout and routes again
+# the signal nets in their way, so every cell, pin and the outline stay.
+# Diodes for the rerouted nets take the places of some fill cells, so the
+# base layers are not kept. TopMetal1 and its vias carry the supply pins,
+# which the top joins.
+[frozen]
+start = "$layout/6_final.odb"
+keep = ["logic", "netlist", "ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lde_vote/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lde_vote/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lde_vote/shift.sdc"]
+
+# The partition's own port budgets, as for the frozen layout
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Power on the virus frame, from the first vote accepted to the frame's end.
+# The partition's supply pins on TopMetal1 are its feed points.
+[power]
+workload = "$workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[vars]
+workload = "test=virus"
+layout = "build/lde_vote"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low until then"
+
+[[coverage.exclude]]
+module = "lde_rho"
+text = ["saturated ? 32'hFFFF_FFFF"]
+reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 384 pixels gives at most 3,145,728 per partition"
+
+# The ECO's aim: the virus frame's peak on either rail at most 0.62 mV, about
+# a tenth under run R5's 0.694 mV on VDD
+[[goal]]
+figure = "ir_drop_mv"
+max = 0.62

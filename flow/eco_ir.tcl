@@ -437,7 +437,7 @@ puts "ECO IR: [llength $drawn] straps, $stack_count stacks, [llength $skipped] p
 # Route again
 # The nets in a strap's way lose their wires, and the global router in
 # incremental mode gives them new guides around the straps. Detailed routing
-# then takes the nets without wires.
+# routes them and moves any neighbour that its repair needs.
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

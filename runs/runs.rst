@@ -60,6 +60,9 @@ T13    lde_top   placement  265ffc5     0.00      0.00      n/a        not run  
 T13    lde_top   CTS        265ffc5     -0.462    -1.086    -0.206     not run   not run  n/a              hold_reset_top.rst
 T13    lde_top   global     265ffc5     +0.149    0.000     -0.230     0         not run  n/a              hold_reset_top.rst
                  route
+R7     lde_vote  ECO        36df148     +0.031    0.000     +0.002     0         not run  n/a              release_build.rst
+T14    lde_top   detailed   123fa74     -0.689    -4.167    -0.288     0         not run  n/a              release_build.rst
+                 route
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from
@@ -88,6 +91,8 @@ Other records:
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs
   T1 to T6.
 * ``mutants.rst``: the mutation runs of both benches and their survivors.
+* ``release_build.rst``: the release build from a clean checkout, runs R7
+  and T14, its stage times and R7's sign-off.
 * ``hold_reset_top.rst``: the fix stage's parasitics and port references
   matched to sign-off, its hold margin, the top's reset trees and the
   flow's scan constraints, runs T12 and T13.

@@ -86,9 +86,23 @@ The gate-level miss is on the synthesized netlist only, from Verilator's
 random initial state with seed 3, in every bench run; seeds 1 and 2, the
 all-ones start and the final netlist pass. The first vote leaves the
 partition 522 cycles after the bench counted it as taken, and every later
-vote is one behind. R5's synthesized netlist passed the same runs, and the
-one RTL change between them is the register without a clear that drives
-each SRAM's ``BIST_EN``. The cause was not found in this session.
+vote is one behind. The bench was at fault. At power-up it turned on frame
+0's votes before its first reset and drove vote x = 0 in the cycle that
+lowers ``rst_n``. The partition registers ``rst_n`` at its pin, so it took
+that vote at the next edge, with ``vin_ready`` from its random initial
+state, and cleared it an edge later, as the specification says a reset
+does to votes in flight. The bench still expected the vote on ``vout``.
+Verilator draws each flop's start value from a hash of its name, so the
+failing seeds move with the netlist: over seeds 1 to 200 of the virus run,
+9 fail on R7's synthesized netlist, 7 on its final netlist and 7 on R5's
+synthesized netlist, all the same way. R5's pass at seed 3 was the luck of
+its names. The bench now keeps ``vin_valid`` low in the cycle that lowers
+``rst_n``, as it already did at every later reset, and the vote still
+waits at the pins through the reset and the sweep from the next cycle.
+With it, every bench run at the all-ones start and seeds 1 to 3, and the
+virus run at seeds 4 to 200, passed on both R7 netlists (237 of 237 each),
+built the way sign-off builds them. Sign-off has not run it again. The top
+bench was not checked for the same pattern.
 
 The other groups' figures and the DRC verdict were not read before the
 session ended. T14 and the own checks were not reached.

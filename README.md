@@ -38,9 +38,12 @@ them:
   at the slow corner (331, 321 and 313 fF for 300), and every bench run
   of the synthesized netlist from Verilator's random initial state with
   seed 3 (the other seeds, all ones and the final netlist pass). Slack,
-  clocks, routing, antennas, power, drop, LVS, equivalence, the RTL match
-  and mutants passed. The capacitance fix is committed (`flow/eco.tcl`);
-  the gate-level miss is open (`signoff/pending`).
+  clocks, routing, antennas, power, drop, LVS, the RTL match and mutants
+  passed. Both misses have committed fixes that sign-off has not yet seen:
+  the ECO now sizes up drivers over their limit (`flow/eco.tcl`), and the
+  partition bench no longer drives a vote in the cycle that first lowers
+  `rst_n`, which the partition rightly drops (`runs/release_build.rst`).
+  Both stay in `signoff/pending` until the next run.
 * Its top, run T14, had reached the ECO when this session ended, so it has
   no sign-off figures yet. Its flow figures are in
   `build/lde_top/reports/*_slack.txt` of that build.
@@ -62,7 +65,7 @@ the frozen RTL, and names where the release build has newer ones.
 | Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.5 mW with the partitions (19.0 mW of it in the top's clock) | sign-off `power`, runs R5, T10 |
 | Routing, antennas, electrical limits | clean | clean at both levels in R5 and T10; R7 has three capacitance misses | sign-off, runs R5, T10, R7 |
 | DRC and LVS of the kit's decks | clean | clean at both levels; the top's DRC without the kit's extra rules | sign-off `drc`, `lvs`, runs R5, T10 |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels in R5 and T10; R7 fails the synthesized netlist's runs at one random initial state | sign-off, runs R5, T10, R7 |
+| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels in R5 and T10; R7 failed the synthesized netlist's runs at one random initial state, through a bench fault since mended | sign-off, runs R5, T10, R7 |
 | Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T10 |
 | `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,095 after synthesis | sign-off `size` |
 | `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,499 after synthesis | sign-off `size` |
@@ -130,10 +133,9 @@ Open:
   ended: R7 failed its sign-off on the two checks above, and T14 stopped
   at its ECO. Flat timing, scan shift, netlist MBIST and the MBIST power
   runs on the release's databases have not run.
-* The synthesized partition netlist of R7 fails every bench run from
-  Verilator's random initial state with seed 3: the first vote leaves 522
-  cycles after it was taken and every later vote is one behind
-  (`signoff/pending`). Its cause was not found in this session.
+* R7's two sign-off misses (capacitance at three drivers, and the gate-level
+  runs at one random initial state, a bench fault) have fixes that the
+  next run of the build must confirm (`signoff/pending`).
 * Items still open in `signoff/pending` from T10 (hold on one AXI input)
   and from flat timing on T10 with R5 stand until the release build's
   databases are signed off.

@@ -175,9 +175,13 @@ levels, the own checks under `tests/` that need no layout, and the
 self-tests of the TopMetal2 and drop-map scripts.
 
 Other targets: `make vote-finish` and `make top-finish` build each level to
-GDS, `make signoff` rebuilds both levels and runs the sign-off command on
-each, the MBIST power runs and every own check (`scripts/signoff_all.sh`),
-and `make handoff` collects GDS, netlists, SPEF, constraints and the
-partition's LEF and Liberty in `build/handoff/`. Checkpoints go to
-`build/<level>/`, and a stage reruns only when the contents of its inputs
-change.
+GDS. `make -j 2 signoff` rebuilds both levels, runs the sign-off command on
+the partition while the top is built and then on the top, runs the MBIST
+power runs and every own check, and writes `build/signoff/summary.txt`
+(`scripts/signoff_all.sh`). `make handoff` writes GDS, LEF, netlist,
+Liberty and SPEF at three corners and SDC for every mode and corner of both
+levels to `build/handoff/`, with a manifest, from the checkpoint that
+`FINAL` names (default `6_final`). `make vote-ir` and `make top-ir` run the
+hot-spot ECO on the finished layouts. Checkpoints go to `build/<level>/`,
+and a stage reruns only when the contents of its inputs change
+(`DEVELOPERS.md`).

@@ -146,8 +146,9 @@ Weaknesses and items not checked:
   10,000 cells does; its extra rule groups ran over five hours on T6.
   Density was not checked at either level, and no metal fill is drawn.
 * The top's bench runs take about 40 s together, at the limit that
-  sign-off advises for its gate-level and mutant runs. CI passed in 1,421 s
-  on a clean clone while other runs shared the machine.
+  sign-off advises for its gate-level and mutant runs. CI passed in 1,185 s
+  on a clean clone of `d445f04` while other runs shared the machine; the
+  top's mutants end it.
 * Partition-edge antenna diodes sit only on nets of 200 um or more; the
   kit's stricter antenna deck was not run on the top.
 * Each partition's power enters the top's drop as a figure from its own

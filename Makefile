@@ -91,7 +91,7 @@ $(VOTE)/5_2_route.odb: $(VOTE)/5_1_grt.odb $(VOTE)/route.stamp
 
 # The ECO reads parasitics extracted in a session of their own, because
 # extraction drops the router's patches from the database in memory.
-$(VOTE)/eco.stamp: flow/extract.tcl flow/eco.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/eco.stamp: flow/extract.tcl flow/eco.tcl flow/eco_drivers.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/5_3_eco.odb: $(VOTE)/5_2_route.odb $(VOTE)/eco.stamp
@@ -187,7 +187,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.stamp
 
 # The ECO reads parasitics extracted in a session of their own, because
 # extraction drops the router's patches from the database in memory.
-$(TOP)/eco.stamp: flow/extract.tcl flow/eco.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/eco.stamp: flow/extract.tcl flow/eco.tcl flow/eco_drivers.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(VOTE)/lib.stamp $(TOP)/eco.stamp

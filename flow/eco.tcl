@@ -2,6 +2,7 @@
 # route only what changed
 
 source flow/open.tcl
+source flow/eco_drivers.tcl
 set ::clock_tree_built 1
 open_checkpoint 5_2_route
 file mkdir $out/reports

@@ -119,43 +119,6 @@ proc size_output_drivers {} {
   puts "Output drivers sized up: $total steps"
 }
 
-# Drivers over their capacitance limit
-# The resizer leaves a driver alone when most of its load is a port or a
-# long wire to a port buffer (run R7: a buf_1 into 1.1 mm to its port
-# buffer, and two flops straight into ports), so each driver still over the
-# limit steps up to the next drive strength of the same cell.
-proc size_overloaded_drivers {} {
-  set db [ord::get_db]
-  set total 0
-  for {set round 0} {$round < 4} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set sized 0
-    set done {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)/\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-      if {[dict exists $done $name]} continue
-      dict set done $name 1
-      set cells [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-      if {[llength $cells] != 1} continue
-      set inst [sta::sta_to_db_inst $cells]
-      if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> base drive]} continue
-      foreach size {2 4 8 16} {
-        set master [$db findMaster $base$size]
-        if {$size > $drive && $master ne "NULL"} {
-          $inst swapMaster $master
-          incr sized
-          break
-        }
-      }
-    }
-    if {!$sized} break
-    incr total $sized
-  }
-  puts "Drivers sized up for capacitance: $total steps"
-}
-
 # Slack of a saved stage in reports/STAGE_slack.txt: under the flow's
 # constraints from this session, and under each of the level's slack_modes
 # from a session of its own on the checkpoint, with the same kind of

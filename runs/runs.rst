@@ -48,6 +48,13 @@ T9     lde_top   fix,       0f061df     -0.030    n/a       -0.019     0        
                  sign-off
 T10    lde_top   fix,       65e10d5     +0.030    n/a       -0.047     0         0        557,275          fix_top.rst
                  sign-off
+H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
+                 ECO,
+                 sign-off
+H2     lde_top   H1's       f27ada6     +0.030    n/a       -0.047     n/a       0        557,275          hotspot_ir.rst
+                 views,
+                 sign-off
+                 groups
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from
@@ -70,3 +77,6 @@ Other records:
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs
   T1 to T6.
 * ``mutants.rst``: the mutation runs of both benches and their survivors.
+* ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
+  (run H1, on R5) and the top with its views (run H2, on T10), with the
+  drop maps before and after.

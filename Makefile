@@ -239,7 +239,7 @@ $(VOTE)/ir/abstract/lde_vote.lef: $(VOTE)/7_ir.gds $(VOTE)/abstract/lde_vote.lef
 	  CORNER=$$corner LEVEL=lde_vote OUT=$(VOTE)/ir THREADS=$(THREADS) openroad -no_splash -exit flow/abstract.tcl \
 	    > $(VOTE)/ir/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/ir/abstract_$$corner.log; exit 1; }; \
 	done
-	cmp $(VOTE)/abstract/lde_vote.lef $@
+	cmp $(VOTE)/abstract/lde_vote.lef $@ || { rm -f $@; exit 1; }
 
 $(TOP)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(TOP_SETTINGS) FORCE
 	@$(stamp)

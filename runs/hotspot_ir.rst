@@ -226,6 +226,34 @@ configuration now has none. Power (136.55 mW), drop (4.84 mV on VDD,
 The TopMetal2 spacing script passes on H2's GDS and finds no TopMetal2 in
 H1's.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on H2 with H1's partitions (sign-off's exports,
+``FLAT_OUT`` in a build folder of its own) fails as it did on T10 with R5,
+and the ECO makes its shift-mode miss worse:
+
+=====  ======  ==============================  ==============================
+Mode   Corner  T10 with R5                     H2 with H1
+=====  ======  ==============================  ==============================
+func   slow    setup +0.030, hold +0.216 ns    setup +0.030, hold +0.215 ns
+func   fast    hold -0.047 ns, 1 endpoint      hold -0.047 ns, 1 endpoint
+shift  slow    setup -3.509 ns, 13,856         setup -3.592 ns, 13,944
+               endpoints                       endpoints
+shift  fast    setup +4.249 ns                 setup +4.222 ns
+=====  ======  ==============================  ==============================
+
+``mbist`` reads as ``func``. The shift miss is the path from ``rst_n``
+through the partition's reset bypass (nine ``buf_1`` stages) to the
+asynchronous clears. One of its nets, the output of ``fanout2865``, was
+routed again and came out 13 fF heavier (0.185 to 0.198 pF), which costs
+48 ps there, and the bypass lost about 80 ps in all. The partition's own
+sign-off sees the same path in ``shift`` with 23.5 ns to spare, and the ECO
+protects only nets with little slack on the flow's constraints, where the
+bypass is off. So the ECO adds no violation at either level's sign-off, but
+it does deepen a flat-timing miss by 83 ps. Keeping the fan-out of the
+reset bypass out of the ECO's way is the fix for the next run.
+
 What did not clear
 ------------------
 
@@ -256,10 +284,11 @@ Not checked
   ``make vote-ir`` on a clean checkout. The new targets were checked with
   ``make -n`` only.
 * The clustered clock buffers were not spread, as said above.
-* The scan shift, netlist MBIST and flat timing checks were not run again
-  on H1. Sign-off's frozen check found no change in H1's netlist (the five
-  diodes are not counted), but flat timing would read the new parasitics of
-  the rerouted nets.
+* The scan shift and netlist MBIST checks were not run on H1's netlist.
+  Sign-off's frozen check found no change in it (the five diodes are not
+  counted).
+* The ECO's own stops, on a slack made worse and on an antenna left, were
+  not seen to fail on a bad input.
 * The top was not run whole on H2, and its MBIST power and drop were run
   on neither T10 nor H2 (the figures above are T9's). Its hold miss and the
   mutant bar stay open as in T10.

@@ -63,6 +63,13 @@ T13    lde_top   global     265ffc5     +0.149    0.000     -0.230     0        
 R7     lde_vote  ECO        36df148     +0.031    0.000     +0.002     0         not run  n/a              release_build.rst
 T14    lde_top   detailed   123fa74     -0.689    -4.167    -0.288     0         not run  n/a              release_build.rst
                  route
+H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
+                 ECO,
+                 sign-off
+H2     lde_top   H1's       f27ada6     +0.030    n/a       -0.047     n/a       0        557,275          hotspot_ir.rst
+                 views,
+                 sign-off
+                 groups
 =====  ========  =========  ==========  ========  ========  =========  ========  =======  ===============  ==========================
 
 The flow's own WNS of T7 at the tree and global route comes from
@@ -96,3 +103,6 @@ Other records:
 * ``hold_reset_top.rst``: the fix stage's parasitics and port references
   matched to sign-off, its hold margin, the top's reset trees and the
   flow's scan constraints, runs T12 and T13.
+* ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
+  (run H1, on R5) and the top with its views (run H2, on T10), with the
+  drop maps before and after.

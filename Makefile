@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top signoff signoff-vote signoff-top handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
+.PHONY: FORCE all vote top signoff signoff-vote signoff-top signoff-top-ir handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
@@ -263,27 +263,36 @@ $(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vot
 # and leaves its verdicts to the last part, which fails unless all pass.
 SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL)
 
-signoff-vote: vote-finish vote-abstract
+signoff-vote: vote-finish vote-abstract vote-ir
 	$(SIGNOFF_ENV) PART=vote scripts/signoff_all.sh
 
 signoff-top: top-finish
 	$(SIGNOFF_ENV) PART=top scripts/signoff_all.sh
 
-signoff: signoff-vote signoff-top
+# The top's hot-spot configuration reads the partition's ECO run.
+signoff-top-ir: signoff-vote top-ir
+	$(SIGNOFF_ENV) PART=top_ir scripts/signoff_all.sh
+
+signoff: signoff-vote signoff-top signoff-top-ir
 	$(SIGNOFF_ENV) PART=own scripts/signoff_all.sh
 
 # Hand-off views of both levels in build/handoff/LEVEL: GDS, LEF, netlist,
 # Liberty and SPEF at the slow, typical and fast corners, and SDC for every
-# mode and corner. FINAL names the checkpoint that both levels hand off, and
-# VOTE_FINAL or TOP_FINAL one level's; netlist MBIST in make signoff reads
-# the same checkpoints' netlists.
-FINAL ?= 6_final
-VOTE_FINAL ?= $(FINAL)
-TOP_FINAL ?= $(FINAL)
+# mode and corner. The release hands off the partition's hot-spot ECO
+# (checkpoint 7_ir, sign-off run lde_vote_ir) and the top's frozen database
+# with the GDS that holds that ECO (7_ir, run lde_top_ir). VOTE_FINAL,
+# TOP_FINAL and TOP_GDS name other checkpoints, with VOTE_RUN and TOP_RUN
+# their sign-off runs; netlist MBIST in make signoff reads VOTE_FINAL's and
+# TOP_FINAL's netlists.
+VOTE_FINAL ?= 7_ir
+VOTE_RUN ?= lde_vote_ir
+TOP_FINAL ?= 6_final
+TOP_GDS ?= 7_ir
+TOP_RUN ?= lde_top_ir
 
-handoff: $(VOTE)/$(VOTE_FINAL).gds $(TOP)/$(TOP_FINAL).gds
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_vote $(VOTE_FINAL)
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_top $(TOP_FINAL)
+handoff: $(VOTE)/$(VOTE_FINAL).gds $(TOP)/$(TOP_FINAL).gds $(TOP)/$(TOP_GDS).gds
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_vote $(VOTE_FINAL) $(VOTE_FINAL) $(VOTE_RUN)
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/handoff.sh lde_top $(TOP_FINAL) $(TOP_GDS) $(TOP_RUN)
 
 # Continuous integration: the README's test command
 # The top's bench and mutants take longest, so they run beside the

@@ -195,15 +195,61 @@ proc extents {layer name x0 y0 x1 y1 spacing} {
 }
 
 # Nets that stay as they are
+# The reset distribution is kept whole: every net from the asynchronous
+# clear and set pins back through buffers, inverters and the test-mode
+# bypass muxes to a port or a flop. Its bypass is timed only in scan shift,
+# which the flow's constraints leave out, so slack alone did not protect it
+# (run H1 rerouted one bypass net, and flat shift timing lost 83 ps).
+proc reset_distribution {} {
+  set nets [dict create]
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+          dict set nets [$net getName] 1
+          lappend frontier $net
+        }
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} continue
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal]} continue
+          set in_net [$input getNet]
+          if {$in_net eq "NULL" || [dict exists $nets [$in_net getName]]} continue
+          dict set nets [$in_net getName] 1
+          lappend next $in_net
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+set reset_nets [reset_distribution]
+puts "ECO IR: [dict size $reset_nets] nets of the reset distribution kept"
+if {![dict size $reset_nets]} {
+  error "no reset distribution found: the guard would protect nothing"
+}
+
 set slack_cache [dict create]
 proc protected {name} {
-  global slack_cache ir_setup_keep ir_hold_keep
+  global slack_cache ir_setup_keep ir_hold_keep reset_nets
   if {[dict exists $slack_cache $name]} {
     return [dict get $slack_cache $name]
   }
   set keep 0
   set net [[ord::get_db_block] findNet $name]
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $reset_nets $name]} {
     set keep 1
   } else {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {

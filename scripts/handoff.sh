@@ -1,14 +1,19 @@
 #!/usr/bin/env bash
 # Hand-off views of one level from one of its checkpoints
+# GDS names the layout to hand off when it is not the checkpoint's own (the
+# top keeps its database and takes the partition's hot-spot ECO in its
+# GDS), and RUN the sign-off run of that layout (default: the level's name).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-if [[ $# -ne 2 ]]; then
-  echo "usage: $0 LEVEL CHECKPOINT"
+if [[ $# -lt 2 || $# -gt 4 ]]; then
+  echo "usage: $0 LEVEL CHECKPOINT [GDS [RUN]]"
   exit 2
 fi
 level=$1
 checkpoint=$2
+gds=${3:-$checkpoint}
+run=${4:-$level}
 build=${BUILD:-build}
 threads=${THREADS:-4}
 signoff_runs=${SIGNOFF_RUNS:-$build/signoff}
@@ -41,7 +46,7 @@ case $level in
     ;;
   *) stop "unknown level" ;;
 esac
-for file in "$source_dir/$checkpoint.odb" "$source_dir/$checkpoint.gds"; do
+for file in "$source_dir/$checkpoint.odb" "$source_dir/$gds.gds"; do
   [[ -f $file ]] || stop "$file is missing"
 done
 if [[ $level == lde_top ]]; then
@@ -75,7 +80,7 @@ for mode in $modes; do
   done
 done
 
-cp "$source_dir/$checkpoint.gds" "$out/$level.gds" || stop "the GDS could not be copied"
+cp "$source_dir/$gds.gds" "$out/$level.gds" || stop "the GDS could not be copied"
 
 # Views read back
 for corner in $corners; do
@@ -110,7 +115,7 @@ if [[ -n $(git status --porcelain --untracked-files=no) ]]; then
   commit="$commit with local changes"
 fi
 signoff="no sign-off run of this database"
-report=$signoff_runs/$level/report.json
+report=$signoff_runs/$run/report.json
 if [[ -f $report ]]; then
   verdict=$(python3 -c '
 import json, sys
@@ -123,6 +128,7 @@ fi
   printf 'level\t%s\n' "$level"
   printf 'commit\t%s\n' "$commit"
   printf 'database\t%s\t%s\n' "$(readlink -f "$source_dir/$checkpoint.odb")" "$database_sum"
+  printf 'gds\t%s\t%s\n' "$(readlink -f "$source_dir/$gds.gds")" "$(sha256sum "$source_dir/$gds.gds" | cut -d' ' -f1)"
   printf 'signoff\t%s\n' "$signoff"
   if [[ $level == lde_top ]]; then
     for corner in $corners; do

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Sign-off of every level, then the project's own checks on the final views.
 # Every step runs even when an earlier one fails; the summary lists each
-# verdict and the script fails unless all of them pass. With PART=vote or
-# PART=top it runs one level's sign-off alone and keeps its lines for the
-# last part, PART=own, which runs the own checks and the summary, so that
-# the partition's sign-off can run while the top is built.
+# verdict and the script fails unless all of them pass. With PART=vote,
+# PART=top or PART=top_ir (the top with the partition's hot-spot ECO) it
+# runs one level's sign-off alone and keeps its lines for the last part,
+# PART=own, which runs the own checks and the summary, so that the
+# partition's sign-off can run while the top is built.
 set -uo pipefail
 
 PART=${PART:-all}
@@ -75,6 +76,10 @@ if [[ $PART == all || $PART == vote ]]; then
   signoff_step lde_vote signoff/lde_vote.toml -j "$THREADS"
   signoff_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
+  # The hot-spot ECO's layout (make vote-ir), which the release hands off
+  signoff_step lde_vote_ir signoff/lde_vote_ir.toml -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
+  signoff_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
+    -D workload=test=mbist --out "$BUILD/signoff/lde_vote_ir_mbist"
   [[ $PART == vote ]] && keep_part vote
 fi
 if [[ $PART == all || $PART == top ]]; then
@@ -84,10 +89,19 @@ if [[ $PART == all || $PART == top ]]; then
     --out "$BUILD/signoff/lde_top_mbist"
   [[ $PART == top ]] && keep_part top
 fi
+# The top with the partition's hot-spot ECO (make top-ir), whose
+# configuration reads the partition's ECO run, so it follows the vote part
+if [[ $PART == all || $PART == top_ir ]]; then
+  signoff_step lde_top_ir signoff/lde_top_ir.toml -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
+  signoff_step lde_top_ir_mbist_power signoff/lde_top_ir.toml --only power,ir -j "$THREADS" \
+    -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
+    --out "$BUILD/signoff/lde_top_ir_mbist"
+  [[ $PART == top_ir ]] && keep_part top_ir
+fi
 
 # Lines of the levels' parts
 if [[ $PART == own ]]; then
-  for level in vote top; do
+  for level in vote top top_ir; do
     file=$BUILD/signoff/summary_$level.txt
     if [[ -f $file ]]; then
       while IFS= read -r line; do
@@ -101,9 +115,14 @@ if [[ $PART == own ]]; then
 fi
 
 # Own checks on the final views
+# The released design is the top's frozen layout with the partition's
+# hot-spot ECO, so flat timing reads the ECO's netlist and parasitics.
 VOTE_RUN=$BUILD/signoff/lde_vote
+VOTE_IR_RUN=$BUILD/signoff/lde_vote_ir
 TOP_RUN=$BUILD/signoff/lde_top
-own_step flat_timing scripts/flat_timing.sh
+own_step flat_timing env FLAT_VOTE_NETLIST="$VOTE_IR_RUN/layout/final.v" \
+  FLAT_VOTE_PARASITICS="$VOTE_IR_RUN/parasitics" FLAT_TOP_NETLIST="$TOP_RUN/layout/final.v" \
+  FLAT_TOP_PARASITICS="$TOP_RUN/parasitics" scripts/flat_timing.sh
 own_step scan_shift tests/scan_shift/run.sh
 own_step netlist_mbist env VOTE_NETLIST="$BUILD/lde_vote/$VOTE_FINAL.v" TOP_NETLIST="$BUILD/lde_top/$TOP_FINAL.v" \
   NETLIST_MBIST_OUT="$BUILD/own/gatesim/netlist_mbist" tests/netlist_mbist/run.sh
@@ -112,6 +131,8 @@ own_step xprop tests/xprop/run.sh
 own_step mbist_fault tests/mbist_fault/run.sh
 own_step tm2_spacing_top "$PYTHON_EXE" scripts/tm2_spacing.py "$BUILD/lde_top/6_final.gds"
 own_step tm2_spacing_vote "$PYTHON_EXE" scripts/tm2_spacing.py --expect-empty "$BUILD/lde_vote/6_final.gds"
+own_step tm2_spacing_top_ir "$PYTHON_EXE" scripts/tm2_spacing.py "$BUILD/lde_top/7_ir.gds"
+own_step tm2_spacing_vote_ir "$PYTHON_EXE" scripts/tm2_spacing.py --expect-empty "$BUILD/lde_vote/7_ir.gds"
 own_step measures_vote env LEVEL=lde_vote \
   SPEF_SLOW="$VOTE_RUN/parasitics/slow_1p08V_125C.spef" SPEF_FAST="$VOTE_RUN/parasitics/fast_1p32V_m40C.spef" \
   openroad -no_splash -exit scripts/level_measures.tcl
@@ -119,11 +140,16 @@ own_step measures_top env LEVEL=lde_top \
   SPEF_SLOW="$TOP_RUN/parasitics/slow_1p08V_125C.spef" SPEF_FAST="$TOP_RUN/parasitics/fast_1p32V_m40C.spef" \
   openroad -no_splash -exit scripts/level_measures.tcl
 
-# Drop maps of both workloads
-for run in lde_vote lde_vote_mbist lde_top lde_top_mbist; do
-  level=${run%_mbist}
-  own_step "ir_map_$run" "$PYTHON_EXE" scripts/ir_map.py --level "$level" \
-    --ir "$BUILD/signoff/$run/ir" --odb "$BUILD/$level/6_final.odb" --out "$BUILD/ir_maps/$run"
+# Drop maps of both workloads, before and after the hot-spot ECO. Each
+# level's maps share one colour scale, so that before and after compare.
+for run in lde_vote lde_vote_mbist lde_vote_ir lde_vote_ir_mbist lde_top lde_top_mbist lde_top_ir lde_top_ir_mbist; do
+  base=${run%_mbist}
+  level=${base%_ir}
+  if [[ $level == lde_vote ]]; then scale=1.0; else scale=8.0; fi
+  odb=$BUILD/$level/6_final.odb
+  [[ $base == lde_vote_ir ]] && odb=$BUILD/lde_vote/7_ir.odb
+  own_step "ir_map_$run" "$PYTHON_EXE" scripts/ir_map.py --level "$level" --config "signoff/$base.toml" \
+    --scale-mv "$scale" --ir "$BUILD/signoff/$run/ir" --odb "$odb" --out "$BUILD/ir_maps/$run"
 done
 
 echo

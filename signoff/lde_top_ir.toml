@@ -161,7 +161,9 @@ reason = "the snapshot stays still while its toggle crosses, and the TAP copies 
 module = "lde_vote"
 reason = "mutated and caught in the lde_vote run, whose bench reaches its forwarding and stalls"
 
-# The ECO leaves the top's own drop as it was in run T10 (5.32 mV on VSS)
+# The ECO leaves the top's own layout as it was, so its aim there is to keep
+# the top's drop at most half of its 1.0% share (12 mV at 1.2 V); run T10
+# read 5.32 mV on VSS
 [[goal]]
 figure = "ir_drop_mv"
-max = 5.4
+max = 6.0

@@ -307,12 +307,22 @@ route_changes $before
 # parasitics, which changes no connection, and their nets are routed again.
 # On the routed database the repair estimates resized nets from global
 # routes.
+# Drivers over their capacitance limit on the routes are sized up the same
+# way: in run R7 three drivers read under the limit on the routed database
+# before the ECO and over it once their nets were routed again (331, 321
+# and 313 fF at sign-off), so the sizing before the repair found none.
 read_extracted
 report_corners "Repaired and routed, extracted"
-if {$eco_incremental && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
+set overloaded [overloaded_drivers]
+puts "ECO: [llength $overloaded] drivers over their capacitance limit on the extracted routes"
+if {$eco_incremental && ($setup_miss || [llength $overloaded])} {
   global_route -start_incremental
   set before [instance_state]
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
+  if {$setup_miss} {
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
+  }
+  size_overloaded_drivers
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt

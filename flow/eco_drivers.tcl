@@ -1,6 +1,20 @@
 # Driver sizing for the ECO stage, kept apart from flow/open.tcl so that
 # a change here reruns only the ECO (its stamp lists this file).
 
+# Drivers over their capacitance limit at any corner, by instance name
+proc overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # Drivers over their capacitance limit
 # The resizer leaves a driver alone when most of its load is a port or a
 # long wire to a port buffer (run R7: a buf_1 into 1.1 mm to its port
@@ -10,15 +24,8 @@ proc size_overloaded_drivers {} {
   set db [ord::get_db]
   set total 0
   for {set round 0} {$round < 4} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
     set sized 0
-    set done {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)/\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-      if {[dict exists $done $name]} continue
-      dict set done $name 1
+    foreach name [overloaded_drivers] {
       set cells [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
       if {[llength $cells] != 1} continue
       set inst [sta::sta_to_db_inst $cells]

@@ -26,7 +26,10 @@ record() {
 }
 
 # Sign-off runs
-# The verdict is the last line of each run's output.
+# The verdict is the last line of each run's output. Whole runs record their
+# figures in runs/signoff.csv (--record), so that the release run leaves the
+# figures that its own record check and a later --release run compare with;
+# commit the file after the run.
 signoff_step() {
   local name=$1
   shift
@@ -37,6 +40,24 @@ signoff_step() {
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   [[ -n $verdict ]] || verdict="no verdict (see $log)"
   if [[ $verdict == "SIGNOFF PASS" ]]; then
+    record "$name" PASS
+  else
+    record "$name" "$verdict"
+  fi
+}
+
+# A run of some checks (--only) ends SIGNOFF PARTIAL at best: it passes when
+# every check that ran passed.
+signoff_part_step() {
+  local name=$1
+  shift
+  local log=$BUILD/signoff/$name.log
+  mkdir -p "$BUILD/signoff"
+  signoff run "$@" > "$log" 2>&1
+  local verdict
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+  [[ -n $verdict ]] || verdict="no verdict (see $log)"
+  if [[ $verdict =~ ^SIGNOFF\ PARTIAL\ .*\ [0-9]+\ passed\; && ! $verdict =~ failed: ]]; then
     record "$name" PASS
   else
     record "$name" "$verdict"
@@ -73,18 +94,18 @@ keep_part() {
 
 # Partition, then top
 if [[ $PART == all || $PART == vote ]]; then
-  signoff_step lde_vote signoff/lde_vote.toml -j "$THREADS"
-  signoff_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
+  signoff_step lde_vote signoff/lde_vote.toml --record -j "$THREADS"
+  signoff_part_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
   # The hot-spot ECO's layout (make vote-ir), which the release hands off
-  signoff_step lde_vote_ir signoff/lde_vote_ir.toml -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
-  signoff_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
+  signoff_step lde_vote_ir signoff/lde_vote_ir.toml --record -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
+  signoff_part_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_ir_mbist"
   [[ $PART == vote ]] && keep_part vote
 fi
 if [[ $PART == all || $PART == top ]]; then
-  signoff_step lde_top signoff/lde_top.toml -j "$THREADS"
-  signoff_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
+  signoff_step lde_top signoff/lde_top.toml --record -j "$THREADS"
+  signoff_part_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_mbist"
   [[ $PART == top ]] && keep_part top
@@ -92,8 +113,8 @@ fi
 # The top with the partition's hot-spot ECO (make top-ir), whose
 # configuration reads the partition's ECO run, so it follows the vote part
 if [[ $PART == all || $PART == top_ir ]]; then
-  signoff_step lde_top_ir signoff/lde_top_ir.toml -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
-  signoff_step lde_top_ir_mbist_power signoff/lde_top_ir.toml --only power,ir -j "$THREADS" \
+  signoff_step lde_top_ir signoff/lde_top_ir.toml --record -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
+  signoff_part_step lde_top_ir_mbist_power signoff/lde_top_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_ir_mbist"
   [[ $PART == top_ir ]] && keep_part top_ir

@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top signoff signoff-vote signoff-top signoff-top-ir handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
+.PHONY: FORCE all vote top signoff signoff-vote signoff-vote-ir signoff-top signoff-top-ir handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
@@ -258,22 +258,27 @@ $(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vot
 	  $(call openroad_stage,lde_top,flow/stream.tcl,stream_ir)
 
 # Sign-off of every level from its final database, then the own checks
-# The partition's sign-off needs only its own build, so with make -j 2 it
-# runs while the top is built. Each level's part always ends without error
-# and leaves its verdicts to the last part, which fails unless all pass.
+# The partition's two sign-offs need only its own build, so with make -j 4
+# they run while the top is built, on VOTE_SIGNOFF_JOBS jobs each. Each
+# part always ends without error and leaves its verdicts to the last part,
+# which fails unless all pass.
+VOTE_SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL)
 
-signoff-vote: vote-finish vote-abstract vote-ir
-	$(SIGNOFF_ENV) PART=vote scripts/signoff_all.sh
+signoff-vote: vote-finish vote-abstract
+	$(SIGNOFF_ENV) THREADS=$(VOTE_SIGNOFF_JOBS) PART=vote scripts/signoff_all.sh
+
+signoff-vote-ir: vote-ir
+	$(SIGNOFF_ENV) THREADS=$(VOTE_SIGNOFF_JOBS) PART=vote_ir scripts/signoff_all.sh
 
 signoff-top: top-finish
 	$(SIGNOFF_ENV) PART=top scripts/signoff_all.sh
 
 # The top's hot-spot configuration reads the partition's ECO run.
-signoff-top-ir: signoff-vote top-ir
+signoff-top-ir: signoff-vote-ir top-ir
 	$(SIGNOFF_ENV) PART=top_ir scripts/signoff_all.sh
 
-signoff: signoff-vote signoff-top signoff-top-ir
+signoff: signoff-vote signoff-vote-ir signoff-top signoff-top-ir
 	$(SIGNOFF_ENV) PART=own scripts/signoff_all.sh
 
 # Hand-off views of both levels in build/handoff/LEVEL: GDS, LEF, netlist,

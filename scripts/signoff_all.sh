@@ -2,7 +2,7 @@
 # Sign-off of every level, then the project's own checks on the final views.
 # Every step runs even when an earlier one fails; the summary lists each
 # verdict and the script fails unless all of them pass. With PART=vote,
-# PART=top or PART=top_ir (the top with the partition's hot-spot ECO) it
+# vote_ir, top or top_ir (the _ir parts judge the hot-spot ECO's layouts) it
 # runs one level's sign-off alone and keeps its lines for the last part,
 # PART=own, which runs the own checks and the summary, so that the
 # partition's sign-off can run while the top is built.
@@ -97,11 +97,14 @@ if [[ $PART == all || $PART == vote ]]; then
   signoff_step lde_vote signoff/lde_vote.toml --record -j "$THREADS"
   signoff_part_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
-  # The hot-spot ECO's layout (make vote-ir), which the release hands off
+  [[ $PART == vote ]] && keep_part vote
+fi
+# The hot-spot ECO's layout (make vote-ir), which the release hands off
+if [[ $PART == all || $PART == vote_ir ]]; then
   signoff_step lde_vote_ir signoff/lde_vote_ir.toml --record -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
   signoff_part_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_ir_mbist"
-  [[ $PART == vote ]] && keep_part vote
+  [[ $PART == vote_ir ]] && keep_part vote_ir
 fi
 if [[ $PART == all || $PART == top ]]; then
   signoff_step lde_top signoff/lde_top.toml --record -j "$THREADS"
@@ -122,7 +125,7 @@ fi
 
 # Lines of the levels' parts
 if [[ $PART == own ]]; then
-  for level in vote top top_ir; do
+  for level in vote vote_ir top top_ir; do
     file=$BUILD/signoff/summary_$level.txt
     if [[ -f $file ]]; then
       while IFS= read -r line; do

@@ -29,7 +29,12 @@ them. Implementation settings belong in `signoff/lde_vote.toml` and
 * `signoff run --only ...` empties its output folder, so each such run gets
   its own `--out`.
 * `make vote-finish vote-abstract` builds the partition and its timing
-  views, `make top-finish` the top, `make signoff` both and every check, and
-  `make handoff` the views for chip integration.
+  views, `make top-finish` the top, `make vote-ir top-ir` the hot-spot ECO
+  on both finished layouts, `make signoff` all of these and every check,
+  and `make handoff` the views for chip integration.
+* The release run is `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4`: the
+  partition's two sign-offs then run beside the top's build. Its whole
+  sign-off runs write `runs/signoff.csv` (`--record`); commit that file
+  with the run's record.
 * A run that decided something gets a record in `runs/` and a row in
   `runs/runs.rst`.

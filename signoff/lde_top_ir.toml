@@ -28,11 +28,14 @@ sdc = ["constraints/lde_top/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/lde_top/shift.sdc"]
 
+# The kit's models with the BIST pin monitor bound into them
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bist_pin_monitor.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bist_pin_monitor.sv"]
 
 # Views written from the partition's ECO layout, one corner per session
 [[macro]]

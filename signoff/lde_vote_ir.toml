@@ -46,8 +46,10 @@ output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# The kit's model with the BIST pin monitor bound into it
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bist_pin_monitor.sv"]
 
 # Power on the virus frame, from the first vote accepted to the frame's end.
 # The partition's supply pins on TopMetal1 are its feed points.
@@ -69,7 +71,7 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 [[coverage.exclude]]
 module = "lde_rho"
 text = ["saturated ? 32'hFFFF_FFFF"]
-reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 384 pixels gives at most 3,145,728 per partition"
+reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 512 pixels (a height field of 0) gives at most 4,194,304 per partition"
 
 # The ECO's aim: the virus frame's peak on either rail at most 0.62 mV, about
 # a tenth under run R5's 0.694 mV on VDD

@@ -332,6 +332,8 @@ ci-own: $(VOTE)/1_synth.v $(TOP)/1_synth.v
 	tests/xprop/run.sh
 	$(PYTHON_EXE) scripts/tm2_spacing.py --self-test
 	$(PYTHON_EXE) scripts/ir_map.py --self-test
+	python3 tests/config_drift.py --self-test
+	python3 tests/config_drift.py
 
 clean-vote:
 	rm -rf $(VOTE)

@@ -270,13 +270,20 @@ Chains 6 and 7 pass to ``aclk`` and ``tck`` through lockup latches.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``
-from the checkpoint that ``FINAL`` names, by default ``6_final``, the
-frozen flow's final database. ``make handoff FINAL=NAME`` hands off another
-checkpoint of both levels, and ``VOTE_FINAL`` or ``TOP_FINAL`` that of one
-level. ``make signoff`` simulates MBIST on the netlists of the same
-checkpoints, and its summary, also saved as ``build/signoff/summary.txt``,
-carries the simulation's result line.
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``.
+By default it hands off what the release signs off: the partition's
+hot-spot ECO (checkpoint ``7_ir``, sign-off run ``lde_vote_ir``), and the
+top's frozen database (``6_final``) with the GDS that merges that ECO
+(``7_ir``, sign-off run ``lde_top_ir``). ``VOTE_FINAL``, ``TOP_FINAL`` and
+``TOP_GDS`` name other checkpoints, and ``VOTE_RUN`` and ``TOP_RUN`` the
+sign-off runs whose reports the manifest looks up, so that ``make handoff
+VOTE_FINAL=6_final VOTE_RUN=lde_vote TOP_GDS=6_final TOP_RUN=lde_top``
+hands off the frozen flow's layouts. ``make signoff`` simulates MBIST on the
+netlists of ``VOTE_FINAL`` and ``TOP_FINAL``, and its summary, also saved as
+``build/signoff/summary.txt``, carries the simulation's result line. The
+hot-spot ECO keeps every logic cell and connection of the frozen layout;
+its netlist differs only by the antenna diodes of the nets that it routed
+again.
 
 ===========================  ====================================================
 File                         Contents
@@ -287,8 +294,8 @@ File                         Contents
 ``LEVEL_CORNER.lib``         Timing view at ``slow``, ``typ`` and ``fast``
 ``LEVEL_CORNER.spef``        Parasitics of the level's own nets
 ``LEVEL_MODE_CORNER.sdc``    Constraints of ``func``, ``mbist`` and ``shift``
-``manifest.tsv``             Commit, source database, sign-off verdict, checksums
-                             and clock arrival
+``manifest.tsv``             Commit, source database and GDS, sign-off verdict,
+                             checksums and clock arrival
 ===========================  ====================================================
 
 ==========  =========================  ==============  ====================
@@ -342,7 +349,7 @@ on an unknown layer, a LEF without ``vin_valid``, an SDC naming a register
 that is not in the netlist, and the unresolved ``func.sdc``.
 
 ``manifest.tsv`` in each level's folder gives the commit, the source
-database with its SHA-256, the sign-off verdict whose report lists that
+database and GDS with their SHA-256, the sign-off verdict whose report lists that
 database, the partition views that the top was timed with, the SHA-256 of
 every file and the mean clock arrival at each corner.
 

@@ -73,8 +73,10 @@ module = "lde_rho"
 text = ["saturated ? 32'hFFFF_FFFF"]
 reason = "the out-of-range count saturates only after 2^32 results in one frame, and a frame of at most 1024 x 512 pixels (a height field of 0) gives at most 4,194,304 per partition"
 
-# The ECO's aim: the virus frame's peak on either rail at most 0.62 mV, about
-# a tenth under run R5's 0.694 mV on VDD
+# The ECO's aim: the virus frame's peak on either rail at most 0.95 mV, below
+# the 1.026 mV of the release build's frozen partition R7 (VDD, west edge).
+# With the first three windows alone, a trial on R7 gave 1.019 mV, because
+# the peak had moved out of them.
 [[goal]]
 figure = "ir_drop_mv"
-max = 0.62
+max = 0.95

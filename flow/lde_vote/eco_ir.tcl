@@ -2,13 +2,20 @@
 
 # Where the straps go
 # Rows within this depth of a bank's pin edge get straps on both rails. The
-# extra windows are the band's own peaks on the maps of run R5 (virus frame
-# and MBIST), in um.
+# first three windows are the band's own peaks on the maps of run R5 (virus
+# frame and MBIST). The fourth is the west edge, where the release build's
+# partition R7 peaked (VDD 1.03 mV at (9, 556) um, virus frame): input
+# buffers and flops there sit beyond the first VDD column, at the end of a
+# rail fed from one side. Windows over R7's next peaks (the north strip
+# between the banks and four rows of the band) added 130 straps but moved
+# the clock of bank 3's macro, and fast hold at its data pin fell from
+# +0.002 to -0.004 ns, which the ECO refuses. In um.
 set ir_edge_depth 80.0
 set ir_windows {
   {420.0 410.0 560.0 510.0}
   {540.0 590.0 720.0 640.0}
   {960.0 470.0 1150.0 510.0}
+  {0.0 500.0 130.0 640.0}
 }
 
 # Straps and via stacks

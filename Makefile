@@ -26,7 +26,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 FORCE:
 
 .PHONY: FORCE all vote top signoff signoff-vote signoff-vote-ir signoff-top signoff-top-ir handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
-  vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-finish \
+  vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-fix vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
 
@@ -69,6 +69,7 @@ vote-cts: $(VOTE)/5_cts.odb
 vote-grt: $(VOTE)/5_1_grt.odb
 vote-route: $(VOTE)/5_2_route.odb
 vote-eco: $(VOTE)/5_3_eco.odb
+vote-fix: $(VOTE)/5_4_fix.odb
 vote-finish: $(VOTE)/6_final.gds
 
 $(VOTE)/cts.stamp: flow/cts.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
@@ -98,11 +99,18 @@ $(VOTE)/5_3_eco.odb: $(VOTE)/5_2_route.odb $(VOTE)/eco.stamp
 	CHECKPOINT=5_2_route $(call openroad_stage,lde_vote,flow/extract.tcl,extract)
 	$(call openroad_stage,lde_vote,flow/eco.tcl,eco)
 
+# Last hold fixes inside the partition on the ECO's extracted parasitics
+$(VOTE)/fix.stamp: flow/extract.tcl flow/fix_hold.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/5_4_fix.odb: $(VOTE)/5_3_eco.odb $(VOTE)/fix.stamp
+	$(call openroad_stage,lde_vote,flow/fix_hold.tcl,fix_hold)
+
 $(VOTE)/finish.stamp: flow/finish.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
-$(VOTE)/6_final.gds: $(VOTE)/5_3_eco.odb $(VOTE)/finish.stamp
-	$(call openroad_stage,lde_vote,flow/finish.tcl,finish)
+$(VOTE)/6_final.gds: $(VOTE)/5_4_fix.odb $(VOTE)/finish.stamp
+	FINISH_FROM=5_4_fix $(call openroad_stage,lde_vote,flow/finish.tcl,finish)
 
 # One session per corner, so that each view keeps its own delays
 $(VOTE)/abstract.stamp: flow/abstract.tcl flow/platform.tcl $(VOTE_SETTINGS) FORCE

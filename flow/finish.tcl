@@ -2,7 +2,9 @@
 
 source flow/open.tcl
 set ::clock_tree_built 1
-if {![info exists finish_from]} {
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+} elseif {![info exists finish_from]} {
   set finish_from 5_3_eco
 }
 open_checkpoint $finish_from

@@ -171,7 +171,12 @@ H4     R5's three, the west edge     510      4,665   178     +0.006,      0.878
        peaks
 =====  ============================  =======  ======  ======  ===========  ===========
 
-H4's straps moved the clock of bank 3's macro, and fast hold at its data pin
+H3 ran the ECO of ``b1b0634``. H4 ran the same ECO with six more windows,
+in um: the west edge (0, 500) to (130, 640), the north strip (560, 925) to
+(900, 950), and rows of the band at (940, 640) to (1100, 675), (690, 505)
+to (840, 540), (1080, 500) to (1210, 530) and (1130, 640) to (1480, 670).
+These settings were a trial and were not committed as such. H4's straps
+moved the clock of bank 3's macro, and fast hold at its data pin
 fell from +0.002 to -0.004 ns, so the ECO refused it, as it must. Its drop
 was still measured: the peak stays at the west edge (0.88 mV at (9.6,
 616.6) um), inside the new window. The ECO kept the reset distribution

@@ -63,6 +63,16 @@ T13    lde_top   global     265ffc5     +0.149    0.000     -0.230     0        
 R7     lde_vote  ECO        36df148     +0.031    0.000     +0.002     0         not run  n/a              release_build.rst
 T14    lde_top   detailed   123fa74     -0.689    -4.167    -0.288     0         not run  n/a              release_build.rst
                  route
+R7     lde_vote  ECO,       123fa74     +0.031    n/a       +0.002     0         0        n/a              release_build.rst
+                 sign-off
+R8     lde_vote  ECO,       aa0955c     +0.031    n/a       -0.0007    0         0        554,083          release_build.rst
+                 sign-off
+R8     lde_vote  hold fix   86faa28     +0.031    0.000     +0.017     n/a       not run  n/a              release_build.rst
+T15    lde_top   ECO        aa0955c     -0.287    -0.363    -0.015     0         not run  n/a              release_build.rst
+H3     lde_vote  hot-spot   b1b0634     +0.012    0.000     +0.003     n/a       not run  n/a              release_build.rst
+                 ECO on R7
+H4     lde_vote  hot-spot   trial       +0.006    0.000     -0.004     n/a       not run  n/a              release_build.rst
+                 ECO on R7
 H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
                  ECO,
                  sign-off
@@ -98,8 +108,9 @@ Other records:
 * ``cts_route_top.rst``: the top's clock tree, routing and sign-off, runs
   T1 to T6.
 * ``mutants.rst``: the mutation runs of both benches and their survivors.
-* ``release_build.rst``: the release build from a clean checkout, runs R7
-  and T14, its stage times and R7's sign-off.
+* ``release_build.rst``: the release build from a clean checkout, runs R7,
+  R8, T14 and T15, its steps, stage times and sign-offs, and the hot-spot
+  trials H3 and H4 on R7.
 * ``hold_reset_top.rst``: the fix stage's parasitics and port references
   matched to sign-off, its hold margin, the top's reset trees and the
   flow's scan constraints, runs T12 and T13.

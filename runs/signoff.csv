@@ -36,15 +36,16 @@ lde_vote,timed_endpoints,35895
 lde_vote,wire_length_um,1.83184e+06
 lde_vote_ir,bench_workload_end_ns,420747
 lde_vote_ir,bench_workload_start_ns,4429.8
-lde_vote_ir,cell_area_um2,552864
+lde_vote_ir,cell_area_um2,554120
 lde_vote_ir,core_area_um2,1.538e+06
 lde_vote_ir,die_area_um2,1.57744e+06
-lde_vote_ir,excepted_endpoints,0
-lde_vote_ir,exceptions,6
-lde_vote_ir,hold_slack_ns,0.046842
+lde_vote_ir,excepted_endpoints,7574
+lde_vote_ir,exceptions,8
+lde_vote_ir,hold_slack_ns,0.033859
+lde_vote_ir,max_delays_ns,3.97
 lde_vote_ir,period_ns,8.47
-lde_vote_ir,power_mw,25.6748
-lde_vote_ir,setup_slack_ns,0.054314
-lde_vote_ir,synth_cells,26095
-lde_vote_ir,timed_endpoints,35889
-lde_vote_ir,wire_length_um,1.84351e+06
+lde_vote_ir,power_mw,26.3964
+lde_vote_ir,setup_slack_ns,0.00587
+lde_vote_ir,synth_cells,26147
+lde_vote_ir,timed_endpoints,35895
+lde_vote_ir,wire_length_um,1.83334e+06

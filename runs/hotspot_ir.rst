@@ -292,3 +292,48 @@ Not checked
 * The top was not run whole on H2, and its MBIST power and drop were run
   on neither T10 nor H2 (the figures above are T9's). Its hold miss and the
   mutant bar stay open as in T10.
+
+The release build (runs H5 and H6)
+----------------------------------
+
+``make signoff`` now runs the ECO after the frozen flow of the release
+build, with its own sign-off at both levels (``runs/release_build.rst``
+gives the steps). H5 is the ECO on the release partition R8, and H6 the
+release top T15 with H5's views and GDS. The ECO now keeps the whole reset
+distribution (601 nets, from every asynchronous clear and set back to a
+port or flop), and its windows are R5's three and the west edge, where the
+release partition peaks. The trials H3 and H4 on R7 chose them
+(``runs/release_build.rst``).
+
+The partition, before (R8) and after (H5), from the whole sign-off runs and
+their MBIST power runs (static drop, peak per rail from the drop maps):
+
+========  ========  ==========  ===================  ===================  ===============================
+Run       Workload  Power (mW)  VDD peak (mV)        VSS peak (mV)        Worst point
+========  ========  ==========  ===================  ===================  ===============================
+R8        virus     26.34       1.03                 0.74                 VDD at (9.1, 555.7), west edge
+R8        MBIST     22.43       0.99                 0.84                 VDD at (9.1, 555.7), west edge;
+                                                                          VSS at (1324.3, 710.6), bank
+                                                                          1's pin edge
+H5        virus     26.40       0.91                 0.75                 VDD at (1139.3, 517.4), a row
+                                                                          of the band
+H5        MBIST     22.47       0.91                 0.74                 VDD at (1139.3, 517.4)
+========  ========  ==========  ===================  ===================  ===============================
+
+Sign-off's figure, the larger rail, went from 1.026 to 0.913 mV on the
+virus frame (0.0855% to 0.0761% of 1.20 V), under the ECO's goal of
+0.95 mV, and from 0.992 to 0.91 mV on MBIST. The virus frame is the worst
+workload on VDD before the ECO and MBIST on VSS; after it both give the
+same VDD peak. The ECO drew 446 straps and 4,131 via stacks and routed 166
+nets again, with four diodes. Its sign-off (``signoff/lde_vote_ir.toml``)
+found no change in logic, netlist, ports, clock tree, placement, pins, pin
+order, outline or TopMetal1. Slack at sign-off moved from +0.031 to
++0.006 ns of setup and from +0.017 to +0.034 ns of hold; clock-pin slew
+stayed at 62 ps and port skew at 0.154 ns. The peak is now in a row of the
+band at (1139.3, 517.4) um, in a window that H4 tried and that broke the
+ECO's hold guard, and the west edge's end of rail is no longer the peak.
+
+The maps of R8 and H5, both workloads and both rails, at one colour scale
+(0 to 1.0 mV), are ``runs/ir/lde_vote_NET_WORKLOAD_r8.png`` and
+``runs/ir/lde_vote_NET_WORKLOAD_h5.png``, drawn by ``scripts/ir_map.py``
+from the sign-off runs' drop files as ``make signoff`` draws them.

@@ -12,7 +12,7 @@ the top (`lde_top`) sends the 16 strongest lines east. An AXI4-Lite port
 loads the weights, thresholds and angle tables, and a memory BIST
 controller tests all 17 SRAMs, started over AXI4-Lite or JTAG.
 
-![lde_top routed, run T10: the west zone with the line buffer, then the four partitions](runs/lde_top_routed.png)
+![lde_top routed, run T15 of the release build: the west zone with the line buffer, then the four partitions](runs/lde_top_routed_t15.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst`, `doc/verification.rst`,
@@ -22,60 +22,56 @@ verification, the project's own checks after layout and the review cases.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off runs of both
-levels, R5 (`lde_vote`, SIGNOFF PASS) and T10 (`lde_top`, SIGNOFF OPEN),
-were built from the RTL frozen at `bdcafba` stage by stage. Since then the
-RTL has changed once (`d537806`), for a core reset in the middle of MBIST,
-and the flow has gained reset trees, test-mode reset timing, shift-mode
-bounds on the scan controls, output loads for the partition, a clock trunk
-fed from the middle of the north edge and a fix stage matched to sign-off.
-The release build, `make -j 2 signoff` from a clean checkout of commit
-`123fa74` with an empty `build/`, was started to rebuild both levels with
-them:
+The release build rebuilt both levels in one clean clone with an empty
+`build/`, with the project's make targets at 8 threads, while the clone
+moved from commit `36df148` to `7efa66e`; each stage reran only when its
+inputs' contents changed (`runs/release_build.rst` lists every step). Its
+partition is run R8, its top run T15, and the hot-spot ECO on them runs H5
+and H6. The figures below come from that build.
 
-* Its partition, run R7, was built in 101 minutes at 8 threads. Its whole
-  sign-off failed on two checks: three drivers over the capacitance limit
-  at the slow corner (331, 321 and 313 fF for 300), and every bench run
-  of the synthesized netlist from Verilator's random initial state with
-  seed 3 (the other seeds, all ones and the final netlist pass). Slack,
-  clocks, routing, antennas, power, drop, LVS, the RTL match and mutants
-  passed. Both misses have committed fixes that sign-off has not yet seen:
-  the ECO now sizes up drivers over their limit (`flow/eco.tcl`), and the
-  partition bench no longer drives a vote in the cycle that first lowers
-  `rst_n`, which the partition rightly drops (`runs/release_build.rst`).
-  Both stay in `signoff/pending` until the next run.
-* Its top, run T14, had reached the ECO when this session ended, so it has
-  no sign-off figures yet. Its flow figures are in
-  `build/lde_top/reports/*_slack.txt` of that build.
+* `lde_vote`, run R8: **SIGNOFF PASS** (28 checks passed; lock, frozen,
+  rebuilt, levels, faults and record not applicable), DRC with the kit's
+  extra rules included.
+* `lde_vote` with the hot-spot ECO, run H5: **SIGNOFF PASS** under
+  `signoff/lde_vote_ir.toml` (29 passed, the frozen layout and the goals
+  included); the peak drop fell from 1.026 to 0.913 mV.
+* `lde_top`, run T15: its whole sign-off was still running when this was
+  written; every check that had reported passed (slack, electrical,
+  clocks, drop, gate-level runs, the RTL match and mutants among them),
+  and DRC, LVS, goals and record had not. T15 with H5's views, run H6, was
+  in its sign-off too.
+* Own checks on R8 with T15, run by hand as `make signoff` runs them: flat
+  timing of both levels passes in every mode and corner (shift setup
+  +3.376 ns, where T10 with R5 read -3.509 ns), and scan shift, netlist
+  MBIST (H5's and T15's netlists), the four-state check, the MBIST fault
+  runs and TopMetal2 spacing pass.
 
-The build continues from its checkpoints; a stage reruns only when the
-contents of its inputs change, so the next run of `make -j 2 signoff`
-redoes the partition's ECO (and what follows it) and the whole top. The
-table gives the last whole sign-off figures of R5 and T10, which belong to
-the frozen RTL, and names where the release build has newer ones.
+The release build is not one uninterrupted `make signoff`: it ran over two
+sessions as separate make targets in the same clone. One exception to the
+content rule is written down: T15's ECO and fix stages read R8's views from
+before R8's hold-fix stage, which differ from the final views by at most
+1.9 ps an arc, and the top's sign-off reads the final ones.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.052 ns; `lde_top` +0.030 ns | sign-off `slack`, runs R5, T10 |
-| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.047 ns; `lde_top` -0.047 ns (1 endpoint, fast) | sign-off `slack`, runs R5, T10 |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.114 ns; `lde_top` 0.321 ns | sign-off `clocks`, runs R5, T10 |
-| Clock-pin slew, typical corner | 150 ps | `lde_vote` 73 ps; `lde_top` 142 ps | sign-off `clocks`, runs R5, T10 |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.058%; `lde_top` 0.40% on VDD and 0.44% on VSS, with each partition's 25.7 mW | sign-off `ir`, runs R5, T10 |
-| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.059% (21.7 mW); `lde_top` 0.41% on VDD and 0.39% on VSS (124.7 mW) | sign-off `ir`, MBIST workload, runs R5, T9 (not run again on T10) |
-| Power, virus frame | none | `lde_vote` 25.6 mW; `lde_top` 136.5 mW with the partitions (19.0 mW of it in the top's clock) | sign-off `power`, runs R5, T10 |
-| Routing, antennas, electrical limits | clean | clean at both levels in R5 and T10; R7 has three capacitance misses | sign-off, runs R5, T10, R7 |
-| DRC and LVS of the kit's decks | clean | clean at both levels; the top's DRC without the kit's extra rules | sign-off `drc`, `lvs`, runs R5, T10 |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass at both levels in R5 and T10; R7 failed the synthesized netlist's runs at one random initial state, through a bench fault since mended | sign-off, runs R5, T10, R7 |
-| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T10 |
-| `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,095 after synthesis | sign-off `size` |
-| `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,499 after synthesis | sign-off `size` |
-| Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,400 um2 (1.656 x 0.953 mm); 8,630,950 um2 (7.714 x 1.119 mm) | runs P3, P4 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (one excluded arm in `lde_vote`) | sign-off `coverage`, CI at `123fa74` |
-| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 28 of 30, 19 of 20 | sign-off `mutants`, CI at `123fa74` |
-| Scan shift through every chain | every bit arrives | every chain of both levels shifts its reported length (R5 and T10 netlists) | `tests/scan_shift` |
-| MBIST on the final netlists | passes on all 17 macros | passes on all 17 macros of the R5 and T10 netlists | `tests/netlist_mbist` |
-| Flat timing of both levels | no violation | fails on T10 with R5: shift setup -3.509 ns (reset), slew at 4 boundary pins, and the top's own hold -0.047 ns | `scripts/flat_timing.sh` |
-| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the T10 and R5 GDS | `scripts/tm2_spacing.py` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns (H5 +0.006 ns); `lde_top` see T15's run | sign-off `slack`, runs R8, H5 |
+| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.017 ns (H5 +0.034 ns) | sign-off `slack`, runs R8, H5 |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns | sign-off `clocks`, run R8 |
+| Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps | sign-off `clocks`, run R8 |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV) | sign-off `ir`, runs R8, H5 |
+| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV) | sign-off `ir`, MBIST workload, runs R8, H5 |
+| Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock) | sign-off `power`, run R8 |
+| Routing, antennas, electrical limits | clean | clean in R8 and H5 | sign-off, runs R8, H5 |
+| DRC and LVS of the kit's decks | clean | clean in R8 and H5, extra rules included | sign-off `drc`, `lvs`, runs R8, H5 |
+| Gate-level runs, equivalence, RTL match, crossings | pass | pass in R8 and H5 | sign-off, runs R8, H5 |
+| `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,147 after synthesis | sign-off `size`, run R8 |
+| Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,439 um2 (1.656 x 0.953 mm); `lde_top` 7.713 x 1.119 mm | sign-off `goals`, run R8; T15's database |
+| Coverage, lines and branches | 90% | 100% and 100% (one excluded arm in `lde_vote`) | sign-off `coverage`, run R8 |
+| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20 (run R8); `lde_top` 28 of 30, 19 of 20 (CI) | sign-off `mutants` |
+| Flat timing of both levels | no violation | passes on R8 with T15 in every mode and corner | `scripts/flat_timing.sh` |
+| Scan shift through every chain | every bit arrives | every chain of R8 and T15 shifts its reported length | `tests/scan_shift` |
+| MBIST on the final netlists | passes on all 17 macros | passes on H5's and T15's netlists | `tests/netlist_mbist` |
+| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the R8, H5 and T15 GDS | `scripts/tm2_spacing.py` |
 | No unknown control output after reset | none | none, RTL and synthesized netlists | `tests/xprop` |
 
 ## RTL freeze
@@ -100,55 +96,41 @@ Closed:
   MBIST run, the March order checked at every macro's BIST pins and a
   frame height field of 0 (512 lines).
 * Mutants above both bars (`runs/mutants.rst`).
-* Constraints by mode; the flow through synthesis, floorplan, grid,
-  placement with scan and reset trees, clock tree, global and detailed
-  routing, ECO, the top's fix stage, finishing and GDS for both levels, the
-  partition's timing views, `make signoff` (the partition's sign-off beside
-  the top's build) and `make handoff`.
-* Each stage writes its slack under the flow's constraints beside that
-  under sign-off's modes (`reports/STAGE_slack.txt`).
-* The top's hold at the fix stage: its fast SPEF now has sign-off's 0.88
-  capacitance scale, its port references are sign-off's at the fast
-  corner, and its moved diode nets are extracted again. On T10's ECO
-  database (run T12) it agreed with sign-off on every hold endpoint and
-  cut the fix stage's hold buffers from 1,791 to 192 at a 40 ps margin
-  (`runs/hold_reset_top.rst`).
-* The clock trunk fed from the middle of the north edge (run T11 at global
-  route: 4.57 ns of latency at the slow corner against 6.36 ns, 419 hold
-  buffers at the tree against 1,351, `runs/clock_trunk_middle.rst`).
-* The partition's reset tree and its 3.97 ns share of the shift bound, its
-  view written with the bypass in use, and its outputs driven for the
-  top's loads (run R6 at global route, `runs/reset_tree.rst`).
-* Hand-off views of both levels, each Liberty written with one corner
-  loaded and read back (`make handoff`, tried on R5 and T10).
-* The hot-spot ECO scripts (`make vote-ir`, `make top-ir`) and their own
-  sign-off configurations; on R5 the partition's ECO, run H1, ends in
-  SIGNOFF PASS under `signoff/lde_vote_ir.toml`. They are not yet part of
-  `make signoff`.
-* Drop maps named by run in `runs/ir/`.
+* Constraints by mode; the flow of both levels from synthesis to GDS, with
+  scan, reset trees, a clock trunk fed from the middle of the north edge,
+  an ECO that also sizes drivers over their capacitance limit on its
+  extracted routes, the partition's hold-fix stage and the top's fix stage;
+  the partition's timing views, one corner a session.
+* The partition's sign-off: R8, SIGNOFF PASS.
+* Flat timing of both levels, with the partition's view carrying its share
+  of the reset bypass: passes on R8 with T15.
+* The hot-spot ECO in `make signoff` (`make vote-ir`, `make top-ir`), with
+  its own sign-off configurations, which CI checks against the frozen
+  ones: on R8, run H5, SIGNOFF PASS (`runs/hotspot_ir.rst`).
+* `make handoff` with one corner a session and read-back checks, by default
+  from the hot-spot ECO's layouts.
+* Each partition stage writes its slack under sign-off's `func` and
+  `shift` beside the flow's, and `scripts/stage_slack.sh` does so for the
+  top's saved stages.
 
 Open:
 
-* The release build of commit `123fa74` had not finished when this session
-  ended: R7 failed its sign-off on the two checks above, and T14 stopped
-  at its ECO. Flat timing, scan shift, netlist MBIST and the MBIST power
-  runs on the release's databases have not run.
-* R7's two sign-off misses (capacitance at three drivers, and the gate-level
-  runs at one random initial state, a bench fault) have fixes that the
-  next run of the build must confirm (`signoff/pending`).
-* Items still open in `signoff/pending` from T10 (hold on one AXI input)
-  and from flat timing on T10 with R5 stand until the release build's
-  databases are signed off.
+* T15's and H6's sign-off verdicts, the own-check part of `make signoff`
+  on H5 and H6, and `make handoff` on the release databases: running or
+  not yet run when this was written.
+* `signoff run --release` has not been run at either level.
 
 Weaknesses and items not checked:
 
 * The top's DRC runs the kit's main rules only, as a release of over
   10,000 cells does; its extra rule groups ran over five hours on T6.
   Density was not checked at either level, and no metal fill is drawn.
-* The top's bench runs take about 40 s together, at the limit that
-  sign-off advises for its gate-level and mutant runs. CI passed in 1,185 s
-  on a clean clone of `d445f04` while other runs shared the machine; the
-  top's mutants end it.
+* The release build ran as several make targets over two sessions, and T15
+  was timed in its ECO and fix stages with partition views up to 1.9 ps off
+  the final ones (`runs/release_build.rst`).
+* The hot-spot ECO's last windows came from trials on R7, and the peak has
+  moved to a row of the band that a wider window (H4) could only reach by
+  breaking hold (`runs/release_build.rst`).
 * Partition-edge antenna diodes sit only on nets of 200 um or more; the
   kit's stricter antenna deck was not run on the top.
 * Each partition's power enters the top's drop as a figure from its own
@@ -173,16 +155,19 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the flow of `lde_vote`
 through placement with the floorplan check, `signoff run --early` on both
 levels, the own checks under `tests/` that need no layout, and the
-self-tests of the TopMetal2 and drop-map scripts.
+self-tests of the TopMetal2 and drop-map scripts, and the check that the
+hot-spot sign-off configurations equal the frozen ones outside the ECO's
+keys.
 
 Other targets: `make vote-finish` and `make top-finish` build each level to
-GDS. `make -j 2 signoff` rebuilds both levels, runs the sign-off command on
-the partition while the top is built and then on the top, runs the MBIST
-power runs and every own check, and writes `build/signoff/summary.txt`
-(`scripts/signoff_all.sh`). `make handoff` writes GDS, LEF, netlist,
-Liberty and SPEF at three corners and SDC for every mode and corner of both
-levels to `build/handoff/`, with a manifest, from the checkpoint that
-`FINAL` names (default `6_final`). `make vote-ir` and `make top-ir` run the
-hot-spot ECO on the finished layouts. Checkpoints go to `build/<level>/`,
-and a stage reruns only when the contents of its inputs change
-(`DEVELOPERS.md`).
+GDS, and `make vote-ir` and `make top-ir` run the hot-spot ECO on the
+finished layouts. `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4`
+rebuilds both levels and the ECO, runs the sign-off command on the
+partition's frozen and ECO layouts while the top is built, then on the
+top's, with the MBIST power runs and every own check, and writes
+`build/signoff/summary.txt` (`scripts/signoff_all.sh`). `make handoff`
+writes GDS, LEF, netlist, Liberty and SPEF at three corners and SDC for
+every mode and corner of both levels to `build/handoff/`, with a manifest,
+by default from the hot-spot ECO's layouts (`doc/integration.rst`).
+Checkpoints go to `build/<level>/`, and a stage reruns only when the
+contents of its inputs change (`DEVELOPERS.md`).

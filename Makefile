@@ -279,7 +279,9 @@ signoff-vote: vote-finish vote-abstract
 signoff-vote-ir: vote-ir
 	$(SIGNOFF_ENV) THREADS=$(VOTE_SIGNOFF_JOBS) PART=vote_ir scripts/signoff_all.sh
 
-signoff-top: top-finish
+# The top's checks of its partitions (lvs, levels) read the partition's own
+# passing run, so the top's sign-off follows it.
+signoff-top: top-finish signoff-vote
 	$(SIGNOFF_ENV) PART=top scripts/signoff_all.sh
 
 # The top's hot-spot configuration reads the partition's ECO run.

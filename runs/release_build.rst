@@ -59,9 +59,11 @@ global route  4 min (R7)                      5 min (T14)
 detailed      30 min (R7)                     23 min (T14)
 route
 ECO           58 min (R7), 60 min (R8)        110 min (T14), 81 min (T15)
-hold fix      2 min (R8)                      see below (T15)
-finish,       3 min (R7), 2 min (R8)
+fix           2 min (R8)                      54 min (T15)
+finish,       3 min (R7), 2 min (R8)          under 1 min (T15)
 views
+sign-off      80 min at 4 jobs (R8), 80 min   126 min at 8 jobs (T15)
+              at 4 jobs (H5)
 ============  ==============================  ============================
 
 Slack by stage
@@ -84,12 +86,14 @@ global      -0.254 / +0.179 / +0.049; +1.107    -0.258 / -0.435 / -0.261; +3.797
 route
 detailed    -1.137 / +0.107 / +0.009; +1.301    -0.689 / -0.515 / -0.288; +2.992
 route
-ECO         +0.031 / +0.144 / -0.001; +1.684    flow: -0.287 / -0.013 / -0.015
-hold fix    +0.031 / +0.160 / +0.017; +1.684
+ECO         +0.031 / +0.144 / -0.001; +1.684    -0.287 / -0.013 / -0.015; +3.620
+fix         +0.031 / +0.160 / +0.017; +1.684    +0.077 / +0.168 / +0.040; +3.604
 ==========  ==================================  ==================================
 
-Up to global route R8 is R7 and T15 is T14. The tree stage inserted 325
-hold buffers in the partition and 780 in the top, against 1,351 in T7
+Up to detailed route R8 is R7 and T15 is T14. The top's hold buffers
+were 780 at the tree, 54 at the ECO and 14 at the fix stage, 848 in all;
+T10 had 1,351 at the tree and 1,791 at its fix stage. The tree stage
+inserted 325 hold buffers in the partition and 780 in the top, against 1,351 in T7
 before the trunk moved to the middle of the north edge. At placement the
 top's hold figures have no clock tree behind them.
 
@@ -183,3 +187,57 @@ was still measured: the peak stays at the west edge (0.88 mV at (9.6,
 whole in both trials (601 nets), the guard that run H1 lacked. The release
 takes R5's windows and the west edge, and the partition's hot-spot goal is
 now 0.95 mV.
+
+R8's sign-off
+-------------
+
+With its hold fix, R8 gives SIGNOFF PASS: 28 checks passed, and lock,
+frozen, rebuilt, levels, faults and record had nothing to judge (record
+wrote the figures to ``runs/signoff.csv``). Setup +0.031 ns at the slow
+corner, hold +0.017 ns at the fast corner, port registers 0.154 ns from
+the mean clock arrival, clock-pin slew 62 ps, drop 0.086% (1.026 mV) on the
+virus frame and 0.083% (0.992 mV, 22.4 mW) in MBIST, 26.3 mW, DRC with the
+kit's extra rules and LVS clean, mutants 30 of 30 and 18 of 20.
+
+T15's first sign-off
+--------------------
+
+``make signoff-top`` started T15's whole run at 07:31, while R8's run was
+in progress, and it ended SIGNOFF FAIL with 27 checks passed::
+
+  ERROR lvs          11 of 12 items passed, 2310 s
+        error inside/lde_vote: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail lde_vote: no run of its own has judged this GDS; see 'signoff help levels'
+
+R8's run passed on the same GDS (SHA-256 ``9aaec612...``) at 07:57, so
+both checks had read the partition's run before it existed. ``make
+signoff`` ran the two parts side by side with no order between them; the
+top's part now follows the partition's (``df66cb6``), and T15's whole run
+was started again at 09:38. Its passing checks gave setup +0.123 ns and
+hold +0.040 ns, port registers 0.224 ns from the mean arrival, clock-pin
+slew 100 ps, drop 0.434% (5.21 mV) with each partition's 25.7 mW, 135.8 mW
+of which 18.5 mW in the top's clock, DRC of the main rules clean, 3,747
+cycles per 1000 pixels, and mutants 28 of 30 and 19 of 20. The mean clock
+arrival at the top's registers is 4.603, 2.919 and 2.001 ns for ``clk`` at
+the slow, typical and fast corners, 4.036, 2.647 and 1.892 ns for
+``aclk``, and 1.352, 0.849 and 0.560 ns for ``tck``.
+
+Own checks on R8 and T15
+------------------------
+
+Run by hand in the release clone, as ``scripts/signoff_all.sh`` runs them,
+before the own-check part of ``make signoff``:
+
+=====================  ======  ==========================================
+Check                  Result  Notes
+=====================  ======  ==========================================
+flat timing            PASS    R8 in T15, every mode and corner: func
+                               setup +0.031 / hold +0.024 ns, shift setup
+                               +3.376 ns (T10 with R5: -3.509 ns)
+scan shift             PASS    every chain of both levels, 217 s
+netlist MBIST          PASS    H5's and T15's netlists, 345 s
+four-state check       PASS    40 s
+MBIST fault runs       PASS    65 s
+TopMetal2 spacing      PASS    R8, H5 and T15 GDS
+=====================  ======  ==========================================

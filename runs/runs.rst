@@ -69,6 +69,8 @@ R8     lde_vote  ECO,       aa0955c     +0.031    n/a       -0.0007    0        
                  sign-off
 R8     lde_vote  hold fix   86faa28     +0.031    0.000     +0.017     n/a       not run  n/a              release_build.rst
 T15    lde_top   ECO        aa0955c     -0.287    -0.363    -0.015     0         not run  n/a              release_build.rst
+T15    lde_top   fix,       7f6d357     +0.123    n/a       +0.040     0         0        519,829          release_build.rst
+                 sign-off
 H3     lde_vote  hot-spot   b1b0634     +0.012    0.000     +0.003     n/a       not run  n/a              release_build.rst
                  ECO on R7
 H4     lde_vote  hot-spot   trial       +0.006    0.000     -0.004     n/a       not run  n/a              release_build.rst

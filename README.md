@@ -24,7 +24,7 @@ verification, the project's own checks after layout and the review cases.
 
 The release build rebuilt both levels in one clean clone with an empty
 `build/`, with the project's make targets at 8 threads, while the clone
-moved from commit `36df148` to `7efa66e`; each stage reran only when its
+moved from commit `36df148` to `df66cb6`; each stage reran only when its
 inputs' contents changed (`runs/release_build.rst` lists every step). Its
 partition is run R8, its top run T15, and the hot-spot ECO on them runs H5
 and H6. The figures below come from that build.
@@ -35,11 +35,15 @@ and H6. The figures below come from that build.
 * `lde_vote` with the hot-spot ECO, run H5: **SIGNOFF PASS** under
   `signoff/lde_vote_ir.toml` (29 passed, the frozen layout and the goals
   included); the peak drop fell from 1.026 to 0.913 mV.
-* `lde_top`, run T15: its whole sign-off was still running when this was
-  written; every check that had reported passed (slack, electrical,
-  clocks, drop, gate-level runs, the RTL match and mutants among them),
-  and DRC, LVS, goals and record had not. T15 with H5's views, run H6, was
-  in its sign-off too.
+* `lde_top`, run T15: **SIGNOFF FAIL** on its first whole run, in two
+  checks that read the partition's own passing run: `lvs` ("nothing shows
+  that this macro is clean") and `levels` ("no run of its own has judged
+  this GDS"). The top's run had started while R8's was still running, and
+  R8's passed on the same GDS 26 minutes later; `make signoff` now orders
+  the two. The other 27 checks passed, DRC and every timing, electrical,
+  clock, drop, gate-level and mutant check among them. The whole run was
+  started again and had not ended when this was written. T15 with H5's
+  views, run H6, was in its sign-off too.
 * Own checks on R8 with T15, run by hand as `make signoff` runs them: flat
   timing of both levels passes in every mode and corner (shift setup
   +3.376 ns, where T10 with R5 read -3.509 ns), and scan shift, netlist
@@ -54,20 +58,22 @@ before R8's hold-fix stage, which differ from the final views by at most
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns (H5 +0.006 ns); `lde_top` see T15's run | sign-off `slack`, runs R8, H5 |
-| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.017 ns (H5 +0.034 ns) | sign-off `slack`, runs R8, H5 |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns | sign-off `clocks`, run R8 |
-| Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps | sign-off `clocks`, run R8 |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV) | sign-off `ir`, runs R8, H5 |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns (H5 +0.006 ns); `lde_top` +0.123 ns | sign-off `slack`, runs R8, H5, T15 |
+| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.017 ns (H5 +0.034 ns); `lde_top` +0.040 ns | sign-off `slack`, runs R8, H5, T15 |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns; `lde_top` 0.224 ns | sign-off `clocks`, runs R8, T15 |
+| Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps; `lde_top` 100 ps | sign-off `clocks`, runs R8, T15 |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV); `lde_top` 0.434% (5.21 mV) with each partition's 25.7 mW | sign-off `ir`, runs R8, H5, T15 |
 | Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV) | sign-off `ir`, MBIST workload, runs R8, H5 |
-| Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock) | sign-off `power`, run R8 |
-| Routing, antennas, electrical limits | clean | clean in R8 and H5 | sign-off, runs R8, H5 |
-| DRC and LVS of the kit's decks | clean | clean in R8 and H5, extra rules included | sign-off `drc`, `lvs`, runs R8, H5 |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass in R8 and H5 | sign-off, runs R8, H5 |
+| Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock); `lde_top` 135.8 mW with the partitions (18.5 mW of it in the top's clock) | sign-off `power`, runs R8, T15 |
+| Routing, antennas, electrical limits | clean | clean in R8, H5 and T15 | sign-off, runs R8, H5, T15 |
+| DRC and LVS of the kit's decks | clean | DRC clean in R8 and H5 (extra rules included) and T15 (main rules); LVS clean in R8 and H5, and in T15 outside the partitions, whose check needs the partition's run first | sign-off `drc`, `lvs`, runs R8, H5, T15 |
+| Gate-level runs, equivalence, RTL match, crossings | pass | pass in R8, H5 and T15 | sign-off, runs R8, H5, T15 |
+| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T15 |
 | `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,147 after synthesis | sign-off `size`, run R8 |
-| Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,439 um2 (1.656 x 0.953 mm); `lde_top` 7.713 x 1.119 mm | sign-off `goals`, run R8; T15's database |
-| Coverage, lines and branches | 90% | 100% and 100% (one excluded arm in `lde_vote`) | sign-off `coverage`, run R8 |
-| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20 (run R8); `lde_top` 28 of 30, 19 of 20 (CI) | sign-off `mutants` |
+| `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,448 after synthesis | sign-off `size`, run T15 |
+| Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,439 um2 (1.656 x 0.953 mm); 8,630,414 um2 (7.713 x 1.119 mm) | sign-off `goals`, runs R8, T15 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (one excluded arm in `lde_vote`) | sign-off `coverage`, runs R8, T15 |
+| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 28 of 30, 19 of 20 | sign-off `mutants`, runs R8, T15 |
 | Flat timing of both levels | no violation | passes on R8 with T15 in every mode and corner | `scripts/flat_timing.sh` |
 | Scan shift through every chain | every bit arrives | every chain of R8 and T15 shifts its reported length | `tests/scan_shift` |
 | MBIST on the final netlists | passes on all 17 macros | passes on H5's and T15's netlists | `tests/netlist_mbist` |
@@ -102,6 +108,8 @@ Closed:
   extracted routes, the partition's hold-fix stage and the top's fix stage;
   the partition's timing views, one corner a session.
 * The partition's sign-off: R8, SIGNOFF PASS.
+* The top's timing, electrical limits, clocks, drop, DRC, gate-level runs
+  and mutants at sign-off on T15.
 * Flat timing of both levels, with the partition's view carrying its share
   of the reset bypass: passes on R8 with T15.
 * The hot-spot ECO in `make signoff` (`make vote-ir`, `make top-ir`), with
@@ -115,9 +123,13 @@ Closed:
 
 Open:
 
-* T15's and H6's sign-off verdicts, the own-check part of `make signoff`
-  on H5 and H6, and `make handoff` on the release databases: running or
-  not yet run when this was written.
+* T15's whole sign-off, run again after the partition's (its first run
+  failed only the two checks that read the partition's run), and H6's:
+  running when this was written.
+* The top's MBIST power run on T15: running when this was written.
+* The own-check part of `make signoff` on H5 and H6 (flat timing on H5's
+  netlist among them) and `make handoff` on the release databases: not
+  yet run.
 * `signoff run --release` has not been run at either level.
 
 Weaknesses and items not checked:

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Craton-LDE reaches the chip as one hard block, ``lde_top`` (7713.92 x
+Craton-LDE reaches the chip as one hard block, ``lde_top`` (7713.44 x
 1118.88 um). It holds four copies of the hardened voting partition
 ``lde_vote``, the line-buffer SRAM and the top's own logic. The chip places
 it with the image signal processor to the west, the line consumer to the
@@ -14,24 +14,28 @@ Pins
 
 Signal pins sit on Metal3 on the west and east edges and on Metal4 on the
 north edge. Positions are the pin centres along their edge, from the
-block's south-west corner, as the LEF of run T10 gives them.
+block's south-west corner, in the database of run T15, the release build's
+top.
 
 ==========================  =====  ======  ==================  =====  ===============
 Pins                        Edge   Layer   Position (um)       Clock  Budget each way
 ==========================  =====  ======  ==================  =====  ===============
 ``pix_*``                   west   Metal3  y 346.1 to 409.9    clk    3.8 ns
 ``line_*``                  east   Metal3  y 320.9 to 435.1    clk    4.2 ns
-Clocks and resets           north  Metal4  x 229.0 to 248.2           see Resets
-``axil_*``                  north  Metal4  x 252.0 to 659.0    aclk   7.6 ns
-``tap_*``                   north  Metal4  x 662.9 to 670.6    tck    20 ns
-Scan control, ``scan_out``  north  Metal4  x 674.4 to 709.0    clk    4.2 ns
-``scan_in``                 north  Metal4  x 1754.4 to 6802.1  clk    4.2 ns
+``tck``, ``trst_n``         north  Metal4  x 236.2 to 240.0           see Resets
+``axil_*``                  north  Metal4  x 243.8 to 650.9    aclk   7.6 ns
+``tap_*``                   north  Metal4  x 654.7 to 662.4    tck    20 ns
+Scan control, ``scan_out``  north  Metal4  x 666.2 to 700.8    clk    4.2 ns
+``scan_in``                 north  Metal4  x 1753.9 to 6801.6  clk    4.2 ns
+Core and AXI clock, resets  north  Metal4  x 3851.0 to 3862.6         see Resets
 ==========================  =====  ======  ==================  =====  ===============
 
-The clock and reset pins are, from west to east, ``clk``, ``rst_n``,
-``aclk``, ``aresetn``, ``tck`` and ``trst_n``. Scan control is ``scan_en``
-and ``test_mode``. The eight ``scan_in`` pins lie in pairs above the four
-partitions, 1680 um apart, because every chain starts in a partition.
+``clk``, ``rst_n``, ``aclk`` and ``aresetn`` sit in that order, west to
+east, at the middle of the north edge, where the core clock's trunk starts.
+``tck`` and ``trst_n`` stay at the west end of the north pin group. Scan
+control is ``scan_en`` and ``test_mode``. The eight ``scan_in`` pins lie in
+pairs above the four partitions, 1680 um apart, because every chain starts
+in a partition.
 
 In ``shift`` every port has 20 ns each way. ``scan_out[6]`` counts from
 ``aclk`` and ``scan_out[7]`` from ``tck``, because their chains end on
@@ -43,9 +47,9 @@ Every budget counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin. Each hand-off SDC names
 the register nearest that mean at its corner as the ``-reference_pin`` of
 its port delays, as sign-off does. For example, at the slow corner of run
-T10 ``clk`` reaches the registers 6.165 ns after the ``clk`` pin, so
-``pix_data`` must be stable 6.165 + 3.8 = 9.965 ns after a ``clk`` edge
-at the pin, and ``line_valid`` is valid 8.47 + 6.165 - 4.2 = 10.435 ns after
+T15 ``clk`` reaches the registers 4.603 ns after the ``clk`` pin, so
+``pix_data`` must be stable 4.603 + 3.8 = 8.403 ns after a ``clk`` edge
+at the pin, and ``line_valid`` is valid 8.47 + 4.603 - 4.2 = 8.873 ns after
 it. The chip's tree must bring the neighbours' registers to the same
 arrival as the block's, within its own skew.
 
@@ -80,53 +84,39 @@ to the mean of ``clk``, and the partitions' registers are balanced to the
 same mean through their own trees.
 
 ``clk``, ``rst_n``, ``aclk`` and ``aresetn`` enter together at the middle
-of the north edge (x = 3851 to 3863 um in run T11's floorplan), where the
-core clock's trunk starts and runs west and east along the north strip.
-``tck`` and ``trst_n`` stay in the north pin group over the west zone. Run
-T10, the last top to be signed off, was built before that move, with every
-clock and reset pin over the west zone, so the pin table above and the
-sign-off column below are T10's.
+of the north edge, where the core clock's trunk starts and runs west and
+east along the north strip. ``tck`` and ``trst_n`` stay in the north pin
+group over the west zone.
 
-.. list-table:: Mean clock arrival at the top's registers (ns)
+.. list-table:: Mean clock arrival at the top's registers, run T15 at sign-off (ns)
    :header-rows: 1
 
    * - Clock
-     - T11, global route: slow (range)
-     - typical
-     - fast
-     - T10, sign-off: slow
+     - slow
      - typical
      - fast
    * - ``clk``
-     - 4.57 (4.34 to 5.33)
-     - 2.97
-     - 2.09
-     - 6.165
-     - 3.866
-     - 2.627
+     - 4.603
+     - 2.919
+     - 2.001
    * - ``aclk``
-     - 4.35 (4.12 to 4.45)
-     - 2.98
-     - 2.22
-     - 5.876
-     - 3.780
-     - 2.657
+     - 4.036
+     - 2.647
+     - 1.892
    * - ``tck``
-     - 1.76 (1.68 to 1.82)
-     - 1.20
-     - 0.87
-     - 1.375
-     - 0.861
-     - 0.566
+     - 1.352
+     - 0.849
+     - 0.560
 
-T11's figures are the flow's estimates at global route and hold until a
-routed layout with the new trunk is signed off. The manifest of each
-hand-off (see Views) gives the arrival of the database that is handed off,
-and it is the figure to design to. The ``aclk`` figures include half of the
-divider's 0.6 ns window. The partition's ``clk`` arrives at its registers
-1.931, 1.229 and 0.835 ns after its pin at the slow, typical and fast
-corners (run R5). Each Liberty view also carries ``min_clock_tree_path``
-and ``max_clock_tree_path`` on its clock pins as ``write_timing_model``
+These are sign-off's figures for T15 (``func``), whose trunk starts at the
+middle of the north edge; T10's trunk, fed from the west end, gave 6.165 ns
+for ``clk`` at the slow corner. The manifest of each hand-off (see Views)
+gives the arrival of the database that is handed off, and it is the figure
+to design to. The ``aclk`` figures include half of the divider's 0.6 ns
+window. The partition's ``clk`` arrives at its registers 1.951, 1.241 and
+0.844 ns after its pin at the slow, typical and fast corners (run R8). Each
+Liberty view also carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` on its clock pins as ``write_timing_model``
 computes them, which are not this mean.
 
 Resets
@@ -156,7 +146,9 @@ core period (8.47 ns) from the pin and no hold check. In test mode the
 bound covers the whole path from the ``rst_n`` pin to every clear, the
 partitions' included, and is split between the levels as given under
 Voting partition. Flat timing of T10 with R5, built before that split, put
-``rst_n`` at the clears about 12 ns after the pin.
+``rst_n`` at the clears about 12 ns after the pin; flat timing of the
+release build, R8 in T15, passes the bound with 3.376 ns to spare at the
+slow corner.
 
 Voting partition
 ----------------
@@ -234,8 +226,8 @@ which is 1.6% at the workload itself. It is shared between the levels,
 because their drops add: 1.0% for ``lde_top`` from the taps to the
 partitions' pins and 0.6% for ``lde_vote`` from its TopMetal1 pins. The
 chip's own drop to the taps comes on top. On the virus frame the top drops
-0.40% on VDD and 0.44% on VSS (run T10), and the partition 0.058% (run
-R5).
+0.434% (5.21 mV, run T15), and the partition 0.086% (1.026 mV, run R8), or
+0.076% (0.913 mV) with the hot-spot ECO (run H5).
 
 Test
 ----
@@ -246,7 +238,7 @@ SRAMs at once. A run is requested by writing 1 to bit 0 of ``MBIST_CTRL``
 frame's readout has finished and takes about 14,400 ``clk`` cycles plus the
 512-cycle bank sweep. ``MBIST_STATUS`` (``0x034``, or the TAP's
 ``MBIST_STATUS``) gives ``done`` and one fail bit per macro. The netlist
-simulation of MBIST passes on all 17 macros of the T10 and R5 netlists.
+simulation of MBIST passes on all 17 macros of the T15 and H5 netlists.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary scan. Its IDCODE is ``0x1000_1001`` with the manufacturer field
@@ -355,6 +347,10 @@ every file and the mean clock arrival at each corner.
 
 Views of runs R5 and T10
 ------------------------
+
+The views below are those of the databases before the release build. The
+release build's views (H5, and T15 with H5's GDS) have not yet been
+handed off.
 
 We ran ``make handoff`` at commit ``916c307`` on the final databases of
 run R5 (``lde_vote``, SIGNOFF PASS) and run T10 (``lde_top``, SIGNOFF

@@ -312,8 +312,9 @@ the partitions through the partition's own hand-off views, so its arcs
 include every path from a top pin into or out of a partition. What the
 views leave out:
 
-* ``test_mode`` has no arc, so the reset bypass of scan is not in the views
-  (both levels).
+* At the top ``test_mode`` has no arc, so the top's own reset bypass of
+  scan is not in its view. The partition's view is written with
+  ``test_mode`` free, so its bypass is in it and ``test_mode`` has arcs.
 * ``axil_araddr[1:0]`` and ``axil_awaddr[1:0]`` (not decoded),
   ``axil_bresp``, ``axil_rresp`` and ``line_data[15:13]`` (constant) have
   no arc.

@@ -29,14 +29,15 @@ stop() {
 }
 
 # Clocks of each level, and the ports that its views leave without an arc:
-# the supplies, test_mode, which the views hold low, and at the top the
+# the supplies; at the top test_mode, which its view holds low, the
 # undecoded byte offsets of the AXI addresses, the constant responses and
-# the reserved record bits.
+# the reserved record bits. The partition's view is written with test_mode
+# free, so that its reset bypass is in the view, and test_mode has arcs.
 case $level in
   lde_vote)
     clocks="clk 8.47"
     async=""
-    untimed="VDD VSS test_mode"
+    untimed="VDD VSS"
     ;;
   lde_top)
     clocks="clk 8.47 aclk 16.94 tck 50.0"

@@ -235,6 +235,8 @@ Check                  Result  Notes
 flat timing            PASS    R8 in T15, every mode and corner: func
                                setup +0.031 / hold +0.024 ns, shift setup
                                +3.376 ns (T10 with R5: -3.509 ns)
+flat timing, H5        PASS    H5 in T15: func setup +0.006 / hold +0.032
+                               ns, shift setup +3.275 ns
 scan shift             PASS    every chain of both levels, 217 s
 netlist MBIST          PASS    H5's and T15's netlists, 345 s
 four-state check       PASS    40 s

@@ -24,7 +24,7 @@ verification, the project's own checks after layout and the review cases.
 
 The release build rebuilt both levels in one clean clone with an empty
 `build/`, with the project's make targets at 8 threads, while the clone
-moved from commit `36df148` to `df66cb6`; each stage reran only when its
+moved from commit `36df148` to `8974edb`; each stage reran only when its
 inputs' contents changed (`runs/release_build.rst` lists every step). Its
 partition is run R8, its top run T15, and the hot-spot ECO on them runs H5
 and H6. The figures below come from that build.
@@ -74,7 +74,7 @@ before R8's hold-fix stage, which differ from the final views by at most
 | Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,439 um2 (1.656 x 0.953 mm); 8,630,414 um2 (7.713 x 1.119 mm) | sign-off `goals`, runs R8, T15 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels (one excluded arm in `lde_vote`) | sign-off `coverage`, runs R8, T15 |
 | Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 28 of 30, 19 of 20 | sign-off `mutants`, runs R8, T15 |
-| Flat timing of both levels | no violation | passes on R8 with T15 in every mode and corner | `scripts/flat_timing.sh` |
+| Flat timing of both levels | no violation | passes in every mode and corner on R8 with T15, and on H5 with T15 (setup +0.006 ns, shift +3.275 ns) | `scripts/flat_timing.sh` |
 | Scan shift through every chain | every bit arrives | every chain of R8 and T15 shifts its reported length | `tests/scan_shift` |
 | MBIST on the final netlists | passes on all 17 macros | passes on H5's and T15's netlists | `tests/netlist_mbist` |
 | TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the R8, H5 and T15 GDS | `scripts/tm2_spacing.py` |
@@ -127,9 +127,12 @@ Open:
   failed only the two checks that read the partition's run), and H6's:
   running when this was written.
 * The top's MBIST power run on T15: running when this was written.
-* The own-check part of `make signoff` on H5 and H6 (flat timing on H5's
-  netlist among them) and `make handoff` on the release databases: not
-  yet run.
+* The own-check part of `make signoff` as one run (each of its checks has
+  run by hand on the release databases, flat timing on H5 with T15
+  included) and `make handoff` on the release databases: its first try
+  failed its own read-back check, which still expected the partition's
+  view to leave `test_mode` untimed; the check is corrected and the
+  hand-off was running again when this was written.
 * `signoff run --release` has not been run at either level.
 
 Weaknesses and items not checked:

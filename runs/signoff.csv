@@ -19,6 +19,26 @@ lde_top,setup_slack_ns,0.030167
 lde_top,synth_cells,17499
 lde_top,timed_endpoints,38736
 lde_top,wire_length_um,2.47348e+06
+lde_top_ir,bench_cycles_per_kpixel,3747.2
+lde_top_ir,bench_flush_readout_cycles,4729
+lde_top_ir,bench_mbist_end_ns,134780
+lde_top_ir,bench_mbist_start_ns,9746
+lde_top_ir,bench_record_cycles,15
+lde_top_ir,bench_virus_end_ns,439822
+lde_top_ir,bench_virus_start_ns,9746
+lde_top_ir,cell_area_um2,519829
+lde_top_ir,core_area_um2,8.49648e+06
+lde_top_ir,die_area_um2,8.63041e+06
+lde_top_ir,excepted_endpoints,8556
+lde_top_ir,exceptions,12
+lde_top_ir,hold_slack_ns,0.040396
+lde_top_ir,max_delays_ns,8.47
+lde_top_ir,period_ns,8.47
+lde_top_ir,power_mw,135.799
+lde_top_ir,setup_slack_ns,0.122721
+lde_top_ir,synth_cells,17448
+lde_top_ir,timed_endpoints,38722
+lde_top_ir,wire_length_um,2.37512e+06
 lde_vote,bench_workload_end_ns,420747
 lde_vote,bench_workload_start_ns,4429.8
 lde_vote,cell_area_um2,554098

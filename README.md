@@ -35,15 +35,19 @@ and H6. The figures below come from that build.
 * `lde_vote` with the hot-spot ECO, run H5: **SIGNOFF PASS** under
   `signoff/lde_vote_ir.toml` (29 passed, the frozen layout and the goals
   included); the peak drop fell from 1.026 to 0.913 mV.
-* `lde_top`, run T15: **SIGNOFF FAIL** on its first whole run, in two
-  checks that read the partition's own passing run: `lvs` ("nothing shows
-  that this macro is clean") and `levels` ("no run of its own has judged
-  this GDS"). The top's run had started while R8's was still running, and
-  R8's passed on the same GDS 26 minutes later; `make signoff` now orders
-  the two. The other 27 checks passed, DRC and every timing, electrical,
-  clock, drop, gate-level and mutant check among them. The whole run was
-  started again and had not ended when this was written. T15 with H5's
-  views, run H6, was in its sign-off too.
+* `lde_top` with the hot-spot partition, run H6 (T15's layout with H5's
+  views and GDS, the configuration that the release hands off):
+  **SIGNOFF PASS** under `signoff/lde_top_ir.toml` (29 checks passed;
+  lock, frozen, rebuilt, faults and record not applicable), LVS and the
+  partition's own passing run included.
+* `lde_top`, run T15, with the frozen partition: **SIGNOFF FAIL** on its
+  first whole run, in the two checks that read the partition's own passing
+  run, `lvs` ("nothing shows that this macro is clean") and `levels` ("no
+  run of its own has judged this GDS"). That run had started while R8's
+  was still running, and R8's passed on the same GDS 26 minutes later;
+  `make signoff` now orders the two. Its other 27 checks passed, with the
+  same figures as H6. The whole run was started again and had not ended
+  when this was written.
 * Own checks on R8 with T15, run by hand as `make signoff` runs them: flat
   timing of both levels passes in every mode and corner (shift setup
   +3.376 ns, where T10 with R5 read -3.509 ns), and scan shift, netlist
@@ -62,11 +66,11 @@ before R8's hold-fix stage, which differ from the final views by at most
 | Hold, every mode and corner | 0 ns or more | `lde_vote` +0.017 ns (H5 +0.034 ns); `lde_top` +0.040 ns | sign-off `slack`, runs R8, H5, T15 |
 | Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns; `lde_top` 0.224 ns | sign-off `clocks`, runs R8, T15 |
 | Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps; `lde_top` 100 ps | sign-off `clocks`, runs R8, T15 |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV); `lde_top` 0.434% (5.21 mV) with each partition's 25.7 mW | sign-off `ir`, runs R8, H5, T15 |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV); `lde_top` 0.434% (5.21 mV) with each partition's 25.7 mW | sign-off `ir`, runs R8, H5, T15, H6 |
 | Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV) | sign-off `ir`, MBIST workload, runs R8, H5 |
 | Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock); `lde_top` 135.8 mW with the partitions (18.5 mW of it in the top's clock) | sign-off `power`, runs R8, T15 |
 | Routing, antennas, electrical limits | clean | clean in R8, H5 and T15 | sign-off, runs R8, H5, T15 |
-| DRC and LVS of the kit's decks | clean | DRC clean in R8 and H5 (extra rules included) and T15 (main rules); LVS clean in R8 and H5, and in T15 outside the partitions, whose check needs the partition's run first | sign-off `drc`, `lvs`, runs R8, H5, T15 |
+| DRC and LVS of the kit's decks | clean | clean in R8 and H5 (DRC with the extra rules) and in H6 (DRC with the main rules) | sign-off `drc`, `lvs`, runs R8, H5, H6 |
 | Gate-level runs, equivalence, RTL match, crossings | pass | pass in R8, H5 and T15 | sign-off, runs R8, H5, T15 |
 | Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals`, run T15 |
 | `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,147 after synthesis | sign-off `size`, run R8 |
@@ -108,8 +112,7 @@ Closed:
   extracted routes, the partition's hold-fix stage and the top's fix stage;
   the partition's timing views, one corner a session.
 * The partition's sign-off: R8, SIGNOFF PASS.
-* The top's timing, electrical limits, clocks, drop, DRC, gate-level runs
-  and mutants at sign-off on T15.
+* The top's sign-off with the released partition: H6, SIGNOFF PASS.
 * Flat timing of both levels, with the partition's view carrying its share
   of the reset bypass: passes on R8 with T15.
 * The hot-spot ECO in `make signoff` (`make vote-ir`, `make top-ir`), with
@@ -123,9 +126,9 @@ Closed:
 
 Open:
 
-* T15's whole sign-off, run again after the partition's (its first run
-  failed only the two checks that read the partition's run), and H6's:
-  running when this was written.
+* T15's whole sign-off with the frozen partition, run again after the
+  partition's (its first run failed only the two checks that read the
+  partition's run): running when this was written.
 * The top's MBIST power run on T15: running when this was written.
 * The own-check part of `make signoff` as one run (each of its checks has
   run by hand on the release databases, flat timing on H5 with T15

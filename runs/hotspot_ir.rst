@@ -1,5 +1,5 @@
-Hot-spot ECO for static drop (runs H1 and H2)
-=============================================
+Hot-spot ECO for static drop (runs H1, H2, H5 and H6)
+=====================================================
 
 The virus frame puts the partition's peak current in front of the vote
 banks. Each bank's read-modify-write loop, the bank's MBIST interface and
@@ -337,3 +337,39 @@ The maps of R8 and H5, both workloads and both rails, at one colour scale
 (0 to 1.0 mV), are ``runs/ir/lde_vote_NET_WORKLOAD_r8.png`` and
 ``runs/ir/lde_vote_NET_WORKLOAD_h5.png``, drawn by ``scripts/ir_map.py``
 from the sign-off runs' drop files as ``make signoff`` draws them.
+
+The top, T15 and H6:
+
+========  ========  ==========  ===================  ===================  ===============================
+Run       Workload  Power (mW)  VDD peak (mV)        VSS peak (mV)        Worst point
+========  ========  ==========  ===================  ===================  ===============================
+T15       virus     135.80      4.82                 5.21                 VSS at (597.5, 672.5), west
+                                                                          zone
+T15       MBIST     124.05      4.84                 4.51                 VDD at (5203.2, 1039.5), north
+                                                                          strip above ``g_part[2]``
+H6        virus     135.80      4.82                 5.21                 as T15
+========  ========  ==========  ===================  ===================  ===============================
+
+The virus frame is the worst workload at the top (5.21 mV, 0.434%). H6
+reads as T15, because the top counts each partition by its fixed 25.7 mW
+at its supply pins, whatever its grid inside. H6 gives SIGNOFF PASS under
+``signoff/lde_top_ir.toml`` (29 checks passed), with the partition's ECO
+run as its partition's own passing run, and its goal of at most 6 mV.
+
+The drop at the worst bank is the top's drop at the partition's supply
+pins plus the partition's own peak. On the virus frame the top's worst
+partition pins are ``g_part[2]``'s on VDD (4.56 mV at (5187, 1032)) and
+``g_part[1]``'s on VSS (4.28 mV at (3484, 1020)):
+
+====  ======================  ======================  =====================
+Rail  Top at the partition    Partition peak,         Worst bank,
+      (mV)                    R8 / H5 (mV)            R8 / H5 (mV)
+====  ======================  ======================  =====================
+VDD   4.56                    1.03 / 0.91             5.59 / 5.47 (0.46%)
+VSS   4.28                    0.74 / 0.75             5.02 / 5.03 (0.42%)
+====  ======================  ======================  =====================
+
+Both stay far under the 1.6% (19.2 mV) that the two levels share at the
+workload itself. The top's maps, at one scale (0 to 8 mV), are
+``runs/ir/lde_top_NET_virus_t15.png``, ``lde_top_NET_virus_h6.png`` and
+``lde_top_NET_mbist_t15.png``.

@@ -75,6 +75,12 @@ H3     lde_vote  hot-spot   b1b0634     +0.012    0.000     +0.003     n/a      
                  ECO on R7
 H4     lde_vote  hot-spot   trial       +0.006    0.000     -0.004     n/a       not run  n/a              release_build.rst
                  ECO on R7
+H5     lde_vote  hot-spot   86faa28     +0.006    n/a       +0.034     n/a       0        554,120          hotspot_ir.rst
+                 ECO,
+                 sign-off
+H6     lde_top   H5's       7efa66e     +0.123    n/a       +0.040     n/a       0        519,829          hotspot_ir.rst
+                 views,
+                 sign-off
 H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
                  ECO,
                  sign-off
@@ -117,5 +123,5 @@ Other records:
   matched to sign-off, its hold margin, the top's reset trees and the
   flow's scan constraints, runs T12 and T13.
 * ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
-  (run H1, on R5) and the top with its views (run H2, on T10), with the
-  drop maps before and after.
+  (run H1 on R5, run H5 on R8) and the top with its views (run H2 on T10,
+  run H6 on T15), with the drop maps before and after.

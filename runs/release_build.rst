@@ -243,3 +243,29 @@ four-state check       PASS    40 s
 MBIST fault runs       PASS    65 s
 TopMetal2 spacing      PASS    R8, H5 and T15 GDS
 =====================  ======  ==========================================
+
+Hot-spot ECO and the top with it (H5, H6)
+-----------------------------------------
+
+``make signoff-vote-ir`` built H5 from R8's final database (extraction,
+``flow/eco_ir.tcl``, streaming and the three views; the LEF came out equal
+to R8's) and signed it off under ``signoff/lde_vote_ir.toml``: SIGNOFF
+PASS, 29 checks, with the frozen checks finding no change and the goals
+met (drop 0.913 mV for at most 0.95). ``make top-ir`` then merged H5's GDS
+into T15's, and the top's hot-spot part of ``scripts/signoff_all.sh``
+(``PART=top_ir``, run by hand, because ``make signoff-top-ir`` would have
+run the partition's hot-spot sign-off again) signed off H6 under
+``signoff/lde_top_ir.toml``: SIGNOFF PASS, 29 checks, LVS and levels
+included, with the same timing, clock and drop figures as T15's first run.
+``runs/hotspot_ir.rst`` gives the drop before and after.
+
+T15's second run and the hand-off
+---------------------------------
+
+T15's whole run with the frozen partition was started again at 09:38, after
+R8's run had passed, and had not ended when this record was written.
+``make handoff`` (from ``8974edb``) handed off H5; its first try had failed
+the read-back of the partition's slow Liberty, because the check still
+expected ``test_mode`` to have no arc, while the partition's views are now
+written with ``test_mode`` free so that they carry the reset bypass. The
+top's hand-off was running when this record was written.

@@ -346,12 +346,36 @@ database and GDS with their SHA-256, the sign-off verdict whose report lists tha
 database, the partition views that the top was timed with, the SHA-256 of
 every file and the mean clock arrival at each corner.
 
+Views of the release build
+--------------------------
+
+``make handoff`` ran at commit ``8974edb`` in the release build's clone, on
+H5 (``lde_vote``: ``7_ir``, SIGNOFF PASS under ``lde_vote_ir``) and on
+T15's database with H5 merged into its GDS (``lde_top``: ``6_final`` and
+``7_ir.gds``, SIGNOFF PASS under ``lde_top_ir`` as run H6). Every read-back
+check passed, and each manifest names its passing run. The manifests carry
+"with local changes" after the commit, because the sign-off runs had
+rewritten ``runs/signoff.csv`` in that clone. The hand-off SDC, read on the
+hand-off netlist and SPEF, gives the same worst slack as sign-off:
+
+=========  ======  ==============  ==============  ==============  ==============
+Mode       Corner  lde_vote setup  lde_vote hold   lde_top setup   lde_top hold
+=========  ======  ==============  ==============  ==============  ==============
+``func``   slow    +0.006 ns       +0.189 ns       +0.123 ns       +0.168 ns
+``func``   typ     +1.767 ns       +0.099 ns       +1.860 ns       +0.093 ns
+``func``   fast    +2.511 ns       +0.034 ns       +2.654 ns       +0.040 ns
+``shift``  slow    +1.584 ns       +0.189 ns       +3.601 ns       +0.168 ns
+``shift``  typ     +2.509 ns       +0.099 ns       +4.059 ns       +0.093 ns
+``shift``  fast    +3.026 ns       +0.034 ns       +4.296 ns       +0.040 ns
+=========  ======  ==============  ==============  ==============  ==============
+
+``mbist`` gives the same figures as ``func``. The partition's shift setup is
+its reset bypass against its 3.97 ns share.
+
 Views of runs R5 and T10
 ------------------------
 
-The views below are those of the databases before the release build. The
-release build's views (H5, and T15 with H5's GDS) have not yet been
-handed off.
+The views below are those of the databases before the release build.
 
 We ran ``make handoff`` at commit ``916c307`` on the final databases of
 run R5 (``lde_vote``, SIGNOFF PASS) and run T10 (``lde_top``, SIGNOFF

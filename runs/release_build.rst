@@ -264,8 +264,11 @@ T15's second run and the hand-off
 
 T15's whole run with the frozen partition was started again at 09:38, after
 R8's run had passed, and had not ended when this record was written.
-``make handoff`` (from ``8974edb``) handed off H5; its first try had failed
-the read-back of the partition's slow Liberty, because the check still
+``make handoff`` at ``8974edb`` handed off H5 and T15 with H5's GDS, every
+read-back check passing, each manifest naming its passing run (H5's and
+H6's), and the hand-off SDC giving sign-off's worst slack in every mode
+and corner (``doc/integration.rst``). Its first try had failed the
+read-back of the partition's slow Liberty, because the check still
 expected ``test_mode`` to have no arc, while the partition's views are now
 written with ``test_mode`` free so that they carry the reset bypass. The
-top's hand-off was running when this record was written.
+top's MBIST power run on T15 passed: 124.0 mW and 0.404% (4.84 mV).

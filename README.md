@@ -67,7 +67,7 @@ before R8's hold-fix stage, which differ from the final views by at most
 | Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns; `lde_top` 0.224 ns | sign-off `clocks`, runs R8, T15 |
 | Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps; `lde_top` 100 ps | sign-off `clocks`, runs R8, T15 |
 | Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.086% (1.026 mV), H5 0.076% (0.913 mV); `lde_top` 0.434% (5.21 mV) with each partition's 25.7 mW | sign-off `ir`, runs R8, H5, T15, H6 |
-| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV) | sign-off `ir`, MBIST workload, runs R8, H5 |
+| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV); `lde_top` 0.404% (4.84 mV, 124.0 mW) | sign-off `ir`, MBIST workload, runs R8, H5, T15 |
 | Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock); `lde_top` 135.8 mW with the partitions (18.5 mW of it in the top's clock) | sign-off `power`, runs R8, T15 |
 | Routing, antennas, electrical limits | clean | clean in R8, H5 and T15 | sign-off, runs R8, H5, T15 |
 | DRC and LVS of the kit's decks | clean | clean in R8 and H5 (DRC with the extra rules) and in H6 (DRC with the main rules) | sign-off `drc`, `lvs`, runs R8, H5, H6 |
@@ -119,7 +119,7 @@ Closed:
   its own sign-off configurations, which CI checks against the frozen
   ones: on R8, run H5, SIGNOFF PASS (`runs/hotspot_ir.rst`).
 * `make handoff` with one corner a session and read-back checks, by default
-  from the hot-spot ECO's layouts.
+  from the hot-spot ECO's layouts; run on the release databases.
 * Each partition stage writes its slack under sign-off's `func` and
   `shift` beside the flow's, and `scripts/stage_slack.sh` does so for the
   top's saved stages.
@@ -129,13 +129,13 @@ Open:
 * T15's whole sign-off with the frozen partition, run again after the
   partition's (its first run failed only the two checks that read the
   partition's run): running when this was written.
-* The top's MBIST power run on T15: running when this was written.
-* The own-check part of `make signoff` as one run (each of its checks has
+* The own-check part of `make signoff` as one run: each of its checks has
   run by hand on the release databases, flat timing on H5 with T15
-  included) and `make handoff` on the release databases: its first try
-  failed its own read-back check, which still expected the partition's
-  view to leave `test_mode` untimed; the check is corrected and the
-  hand-off was running again when this was written.
+  included, and passed.
+* `make handoff` on the release databases passed at `8974edb` (H5, and
+  T15 with H5's GDS; each manifest names its passing run), after its
+  read-back check was corrected to let the partition's view time
+  `test_mode`; the views themselves are build outputs, not committed.
 * `signoff run --release` has not been run at either level.
 
 Weaknesses and items not checked:

@@ -47,7 +47,7 @@ and H6. The figures below come from that build.
   was still running, and R8's passed on the same GDS 26 minutes later;
   `make signoff` now orders the two. Its other 27 checks passed, with the
   same figures as H6. The whole run was started again and had not ended
-  when this was written.
+  when work stopped.
 * Own checks on R8 with T15, run by hand as `make signoff` runs them: flat
   timing of both levels passes in every mode and corner (shift setup
   +3.376 ns, where T10 with R5 read -3.509 ns), and scan shift, netlist
@@ -119,30 +119,33 @@ Closed:
   its own sign-off configurations, which CI checks against the frozen
   ones: on R8, run H5, SIGNOFF PASS (`runs/hotspot_ir.rst`).
 * `make handoff` with one corner a session and read-back checks, by default
-  from the hot-spot ECO's layouts; run on the release databases.
+  from the hot-spot ECO's layouts. On the release databases it passed at
+  `8974edb` (H5, and T15 with H5's GDS, each manifest naming its passing
+  run), once its read-back check let the partition's view time
+  `test_mode`; the views are build outputs and are not committed.
 * Each partition stage writes its slack under sign-off's `func` and
   `shift` beside the flow's, and `scripts/stage_slack.sh` does so for the
   top's saved stages.
 
 Open:
 
-* T15's whole sign-off with the frozen partition, run again after the
-  partition's (its first run failed only the two checks that read the
-  partition's run): running when this was written.
-* The own-check part of `make signoff` as one run: each of its checks has
-  run by hand on the release databases, flat timing on H5 with T15
-  included, and passed.
-* `make handoff` on the release databases passed at `8974edb` (H5, and
-  T15 with H5's GDS; each manifest names its passing run), after its
-  read-back check was corrected to let the partition's view time
-  `test_mode`; the views themselves are build outputs, not committed.
-* `signoff run --release` has not been run at either level.
+* T15's whole sign-off with the frozen partition, started again after the
+  partition's had passed (its first run failed only the two checks that
+  read the partition's run): it had not ended when work stopped, and must
+  run again.
+* The own-check part of `make signoff` has not run as one piece; each of
+  its checks ran by hand on the release databases, flat timing on H5 with
+  T15 included, and passed.
+* `signoff run --release` has not been run at either level, so there is
+  no release 1.0 yet.
 
 Weaknesses and items not checked:
 
 * The top's DRC runs the kit's main rules only, as a release of over
   10,000 cells does; its extra rule groups ran over five hours on T6.
   Density was not checked at either level, and no metal fill is drawn.
+* CI passed in 857 s on a clean clone of `7efa66e` while the release
+  runs shared the machine.
 * The release build ran as several make targets over two sessions, and T15
   was timed in its ECO and fix stages with partition views up to 1.9 ps off
   the final ones (`runs/release_build.rst`).

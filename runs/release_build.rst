@@ -31,7 +31,14 @@ Steps
   off R8 as its ECO left it.
 * ``86faa28``: ``make vote-finish vote-abstract`` ran R8's new hold-fix
   stage, finish and views, then ``make signoff-vote`` and ``make
-  signoff-vote-ir`` signed off R8 and built and signed off H5.
+  signoff-vote-ir`` signed off R8 and built and signed off H5. ``make
+  signoff-top`` (started at ``7f6d357``'s Makefile, with no order after the
+  partition's run) signed off T15, and ``make top-ir`` merged H5 into T15's
+  GDS.
+* ``7efa66e``: ``PART=top_ir scripts/signoff_all.sh`` signed off H6.
+* ``df66cb6``: ``PART=top scripts/signoff_all.sh`` started T15's whole run
+  again, after R8's had passed.
+* ``8974edb``: ``make handoff``.
 
 The partition's views changed with R8's hold fix, after T15's ECO had read
 them: the three Liberty views of R8 before and after its fix, written the

@@ -6,19 +6,19 @@ lde_top,bench_mbist_start_ns,9746
 lde_top,bench_record_cycles,15
 lde_top,bench_virus_end_ns,439822
 lde_top,bench_virus_start_ns,9746
-lde_top,cell_area_um2,557275
-lde_top,core_area_um2,8.49701e+06
-lde_top,die_area_um2,8.63095e+06
-lde_top,excepted_endpoints,8596
+lde_top,cell_area_um2,519829
+lde_top,core_area_um2,8.49648e+06
+lde_top,die_area_um2,8.63041e+06
+lde_top,excepted_endpoints,8556
 lde_top,exceptions,12
-lde_top,hold_slack_ns,-0.046711
+lde_top,hold_slack_ns,0.040396
 lde_top,max_delays_ns,8.47
 lde_top,period_ns,8.47
-lde_top,power_mw,136.546
-lde_top,setup_slack_ns,0.030167
-lde_top,synth_cells,17499
-lde_top,timed_endpoints,38736
-lde_top,wire_length_um,2.47348e+06
+lde_top,power_mw,135.799
+lde_top,setup_slack_ns,0.122721
+lde_top,synth_cells,17448
+lde_top,timed_endpoints,38722
+lde_top,wire_length_um,2.37512e+06
 lde_top_ir,bench_cycles_per_kpixel,3747.2
 lde_top_ir,bench_flush_readout_cycles,4729
 lde_top_ir,bench_mbist_end_ns,134780

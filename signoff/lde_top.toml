@@ -47,10 +47,11 @@ extra_rules = false
 # The ten TopMetal2 taps where the chip's ring drops in, as the grid script
 # draws them for the current outline (build/lde_top/reports/taps.txt)
 [power]
-# Each partition draws its own power on the virus frame (25.6 mW in its
-# run R4), which its timing view does not carry. The MBIST run takes the
-# same figure, the larger of the two.
-macro_mw.lde_vote = 25.7
+# Each partition draws its own power on the virus frame, which its timing
+# view does not carry: 26.34 mW in run R8 and 26.40 mW with the hot-spot
+# ECO (run H5). Both configurations take the larger, and so does the MBIST
+# run, whose partition draws 22.4 mW.
+macro_mw.lde_vote = 26.4
 workload = "$workload"
 from_ns = "$workload_start"
 to_ns = "$workload_end"

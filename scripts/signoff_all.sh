@@ -5,10 +5,17 @@
 # vote_ir, top or top_ir (the _ir parts judge the hot-spot ECO's layouts) it
 # runs one level's sign-off alone and keeps its lines for the last part,
 # PART=own, which runs the own checks and the summary, so that the
-# partition's sign-off can run while the top is built.
+# partition's sign-off can run while the top is built. RELEASE=1 runs each
+# whole sign-off with the release bars (--release) in place of --record, on
+# figures that earlier whole runs recorded in runs/signoff.csv.
 set -uo pipefail
 
 PART=${PART:-all}
+if [[ ${RELEASE:-0} == 1 ]]; then
+  whole=--release
+else
+  whole=--record
+fi
 
 THREADS=${THREADS:-8}
 BUILD=${BUILD:-build}
@@ -94,20 +101,20 @@ keep_part() {
 
 # Partition, then top
 if [[ $PART == all || $PART == vote ]]; then
-  signoff_step lde_vote signoff/lde_vote.toml --record -j "$THREADS"
+  signoff_step lde_vote signoff/lde_vote.toml "$whole" -j "$THREADS"
   signoff_part_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
   [[ $PART == vote ]] && keep_part vote
 fi
 # The hot-spot ECO's layout (make vote-ir), which the release hands off
 if [[ $PART == all || $PART == vote_ir ]]; then
-  signoff_step lde_vote_ir signoff/lde_vote_ir.toml --record -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
+  signoff_step lde_vote_ir signoff/lde_vote_ir.toml "$whole" -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
   signoff_part_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_ir_mbist"
   [[ $PART == vote_ir ]] && keep_part vote_ir
 fi
 if [[ $PART == all || $PART == top ]]; then
-  signoff_step lde_top signoff/lde_top.toml --record -j "$THREADS"
+  signoff_step lde_top signoff/lde_top.toml "$whole" -j "$THREADS"
   signoff_part_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_mbist"
@@ -116,7 +123,7 @@ fi
 # The top with the partition's hot-spot ECO (make top-ir), whose
 # configuration reads the partition's ECO run, so it follows the vote part
 if [[ $PART == all || $PART == top_ir ]]; then
-  signoff_step lde_top_ir signoff/lde_top_ir.toml --record -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
+  signoff_step lde_top_ir signoff/lde_top_ir.toml "$whole" -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
   signoff_part_step lde_top_ir_mbist_power signoff/lde_top_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_ir_mbist"

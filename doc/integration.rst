@@ -25,7 +25,7 @@ Pins                        Edge   Layer   Position (um)       Clock  Budget eac
 ``tck``, ``trst_n``         north  Metal4  x 236.2 to 240.0           see Resets
 ``axil_*``                  north  Metal4  x 243.8 to 650.9    aclk   7.6 ns
 ``tap_*``                   north  Metal4  x 654.7 to 662.4    tck    20 ns
-Scan control, ``scan_out``  north  Metal4  x 666.2 to 700.8    clk    4.2 ns
+Scan control, ``scan_out``  north  Metal4  x 666.2 to 700.8    clk    4.2 ns (1)
 ``scan_in``                 north  Metal4  x 1753.9 to 6801.6  clk    4.2 ns
 Core and AXI clock, resets  north  Metal4  x 3851.0 to 3862.6         see Resets
 ==========================  =====  ======  ==================  =====  ===============
@@ -36,6 +36,9 @@ east, at the middle of the north edge, where the core clock's trunk starts.
 control is ``scan_en`` and ``test_mode``. The eight ``scan_in`` pins lie in
 pairs above the four partitions, 1680 um apart, because every chain starts
 in a partition.
+
+(1) ``scan_out[6]`` is timed against ``aclk`` and ``scan_out[7]`` against
+``tck`` in every mode.
 
 In ``shift`` every port has 20 ns each way. ``scan_out[6]`` counts from
 ``aclk`` and ``scan_out[7]`` from ``tck``, because their chains end on
@@ -88,7 +91,7 @@ of the north edge, where the core clock's trunk starts and runs west and
 east along the north strip. ``tck`` and ``trst_n`` stay in the north pin
 group over the west zone.
 
-.. list-table:: Mean clock arrival at the top's registers, run T15 at sign-off (ns)
+.. list-table:: Mean clock arrival at the top's registers, run T15 (ns)
    :header-rows: 1
 
    * - Clock
@@ -108,13 +111,14 @@ group over the west zone.
      - 0.849
      - 0.560
 
-These are sign-off's figures for T15 (``func``), whose trunk starts at the
-middle of the north edge; T10's trunk, fed from the west end, gave 6.165 ns
-for ``clk`` at the slow corner. The manifest of each hand-off (see Views)
+These are the figures of T15 (``func``) that its hand-off manifest gives.
+Its trunk starts at the middle of the north edge; T7's trunk, fed from the
+west end, gave 6.162 ns for ``clk`` at the slow corner. The manifest of each hand-off (see Views)
 gives the arrival of the database that is handed off, and it is the figure
 to design to. The ``aclk`` figures include half of the divider's 0.6 ns
-window. The partition's ``clk`` arrives at its registers 1.951, 1.241 and
-0.844 ns after its pin at the slow, typical and fast corners (run R8). Each
+window. The partition's ``clk`` arrives at its registers 1.955, 1.244 and
+0.846 ns after its pin at the slow, typical and fast corners (run H5, as
+its hand-off manifest gives them). Each
 Liberty view also carries ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its clock pins as ``write_timing_model``
 computes them, which are not this mean.
@@ -163,8 +167,8 @@ The view is written with ``test_mode`` free, so the setup arc of the
 clears. OpenSTA's ``write_timing_model`` gives the recovery check through
 the bypass as the rise constraint of that setup arc, not as a recovery arc.
 The fall constraint and the hold arc come from the pin register alone.
-Written from run R5's final database at the slow corner, the rise
-constraint is 3.812 ns with the bypass and -1.125 ns without it.
+In H5's slow view, as handed off, the rise constraint is 0.786 ns and the
+fall constraint -1.024 ns.
 
 The arc counts from the partition's ``clk`` pin, so the partition's own
 clock insertion delay (about 2 ns at the slow corner) is already taken off.
@@ -335,11 +339,12 @@ timed from each input and to each output. The ports without a path must be
 exactly those listed above. The LEF is read in OpenROAD without a warning,
 every signal pin must touch exactly one edge, and its signal pins must be
 the Liberty's ports. Each SDC must source nothing and read without a
-warning on the hand-off netlist and SPEF. Each check was seen to fail on a
-broken input: a truncated Liberty, a Liberty without its timing groups, a
-list of untimed ports without ``test_mode`` and with ``pix_valid``, a LEF
-on an unknown layer, a LEF without ``vin_valid``, an SDC naming a register
-that is not in the netlist, and the unresolved ``func.sdc``.
+warning on the hand-off netlist and SPEF. On copies of H5's views each
+check passed on the view as handed off and failed on a broken one: a
+Liberty cut in half, a Liberty without its timing groups, a list of untimed
+ports that names ``vin_valid``, a LEF with its pins on an unknown layer, a
+LEF without ``vin_valid``, and an SDC naming a register that is not in the
+netlist (hand-off record of the release build).
 
 ``manifest.tsv`` in each level's folder gives the commit, the source
 database and GDS with their SHA-256, the sign-off verdict whose report lists that
@@ -355,8 +360,9 @@ T15's database with H5 merged into its GDS (``lde_top``: ``6_final`` and
 ``7_ir.gds``, SIGNOFF PASS under ``lde_top_ir`` as run H6). Every read-back
 check passed, and each manifest names its passing run. The manifests carry
 "with local changes" after the commit, because the sign-off runs had
-rewritten ``runs/signoff.csv`` in that clone. The hand-off SDC, read on the
-hand-off netlist and SPEF, gives the same worst slack as sign-off:
+rewritten the recorded sign-off figures in that clone. The hand-off SDC, read on the
+hand-off netlist and SPEF, gives the same worst slack as sign-off (hand-off
+record of the release build):
 
 =========  ======  ==============  ==============  ==============  ==============
 Mode       Corner  lde_vote setup  lde_vote hold   lde_top setup   lde_top hold
@@ -371,34 +377,3 @@ Mode       Corner  lde_vote setup  lde_vote hold   lde_top setup   lde_top hold
 
 ``mbist`` gives the same figures as ``func``. The partition's shift setup is
 its reset bypass against its 3.97 ns share.
-
-Views of runs R5 and T10
-------------------------
-
-The views below are those of the databases before the release build.
-
-We ran ``make handoff`` at commit ``916c307`` on the final databases of
-run R5 (``lde_vote``, SIGNOFF PASS) and run T10 (``lde_top``, SIGNOFF
-OPEN), each read in place. Every check passed. The hand-off SDC, read on
-the hand-off netlist and SPEF, gives the same worst slack as sign-off in
-every mode and corner. That includes the top's one hold miss at the fast
-corner, which is open.
-
-=========  ======  ==============  ==============  ==============  ==============
-Mode       Corner  lde_vote setup  lde_vote hold   lde_top setup   lde_top hold
-=========  ======  ==============  ==============  ==============  ==============
-``func``   slow    +0.052 ns       +0.207 ns       +0.030 ns       +0.281 ns
-``func``   typ     +2.262 ns       +0.116 ns       +1.850 ns       +0.167 ns
-``func``   fast    +2.793 ns       +0.047 ns       +2.663 ns       -0.047 ns
-``shift``  slow    +23.593 ns      +0.207 ns       +1.940 ns       +0.280 ns
-``shift``  typ     +26.112 ns      +0.116 ns       +4.009 ns       +0.167 ns
-``shift``  fast    +27.543 ns      +0.047 ns       +4.259 ns       -0.047 ns
-=========  ======  ==============  ==============  ==============  ==============
-
-``mbist`` gives the same figures as ``func``. The slow and typical
-Liberty views of the partition are identical to those that T10's sign-off
-read. The fast one differs from it by at most 0.01 ps, on 33 lines, from
-rounding in the capacitance scaling. The netlist MBIST simulation of the T10 and R5 netlists,
-run as ``make signoff`` runs it, passed on all 17 macros (3584 writes and
-3584 reads over 512 addresses on each port, ``done`` 14,458 cycles after the
-request).

@@ -131,8 +131,10 @@ line. ``width`` and ``height`` are the active values of ``FRAME_SIZE``.
 
 ``pix_ready`` is low while ``rst_n`` or its synchronizer holds the core in
 reset, during the clear sweep after reset and after MBIST, while the engine
-runs the flush row, while an MBIST run is pending or running, and while the
-partitions read out, from the readout
+runs the flush row, while it drains the frame (after the flush row or an
+abort, until the end-of-frame token has left the last partition, every
+partition is idle and the record FIFO is empty), while an MBIST run is
+pending or running, and while the partitions read out, from the readout
 start until all 16 merged records of the frame have reached the record FIFO.
 Outside a frame the engine accepts and discards every beat that lacks
 ``pix_sof``.
@@ -370,8 +372,9 @@ Partition ports (``lde_vote``)
 -------------------------------
 
 Every port is registered inside the partition. Streams use skid buffers at
-both edges, so ready is registered on both sides without losing or
-repeating a beat. Latencies below count clock edges: when an input is
+both edges, so ready comes from registers on both sides without losing or
+repeating a beat (``vin_ready`` is the AND of the skid buffer's ready and
+the partition's open flag, both registers). Latencies below count clock edges: when an input is
 sampled at the partition's pins at edge E0, "N cycles later" means that the
 result is driven on the outputs from edge EN on.
 

@@ -1,7 +1,9 @@
 Craton-LDE specification
 ========================
 
-Craton-LDE finds lane lines in a luma region of up to 1024 x 384 pixels.
+Craton-LDE finds lane lines in a luma region of up to 1024 x 384 pixels
+(a frame height field of 0 gives 512 lines, as the interface notes
+describe).
 The top level ``lde_top`` filters every pixel with a small fused INT8
 network and turns each pixel whose lane probability passes a threshold into
 a vote (x, y). Four identical voting partitions ``lde_vote`` accumulate the
@@ -57,9 +59,11 @@ synchronizer as an ordinary timed input and register it at their pins.
 
 In test mode ``rst_n`` reaches every asynchronous clear straight from the
 pin, and must do so within one ``clk`` period (8.47 ns) at the slow corner.
-The top takes 4.5 ns of that up to each partition's ``rst_n`` pin, the
-pin's functional budget, and the partition the remaining 3.97 ns from its
-pin to its clears. In the partition the pin register and the bypass meet in
+The partition's share is at most 3.97 ns from its pin to its clears, which
+leaves the top 4.5 ns up to each partition's ``rst_n`` pin, the pin's
+functional budget. The top's flow times the whole path through the
+partition's view, whose setup arc on ``rst_n`` carries the partition's
+share, and flat timing checks it from the port to every clear. In the partition the pin register and the bypass meet in
 one mux, which drives the 3,786 clears through a buffer tree of four levels
 with at most eight loads on each buffer. The partition's timing view is
 written with ``test_mode`` free, so the setup arc of its ``rst_n`` pin
@@ -167,7 +171,7 @@ The line buffer is one ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Word x/2 holds
 the two pixels of rows y-1 and y-2 at columns x and x+1. Each beat reads its
 word through port A and writes the shifted word through port B, so the 3x3
 window needs no other storage. The read data is registered at the macro
-pins, since the macro's clock-to-output is 6.6 to 6.9 ns at the slow corner.
+pins, since the macro's clock-to-output is 6.4 to 6.9 ns at the slow corner.
 
 Every input pixel gets one output, centred on it. Pixels outside the frame
 read as luma 0, so the lanes see -128 there. After the last ``pix_eol`` the
@@ -200,7 +204,8 @@ Votes leave in raster order of the outputs.
 ``LANES`` multiply-accumulate lanes (parameter of ``lde_top``, 8 to 14, set
 to 10) carry the 40 products of a pixel, 36 for the convolution and 4 for the
 reduction, in ceil(40 / ``LANES``) cycles, which is 4 at 10 lanes. The
-reduction of pixel n runs beside the convolution of pixel n+1. Each lane is
+reduction of a pixel runs in a later period, beside the convolution of a
+following pixel. Each lane is
 an 8 x 8 signed multiplier and an accumulator in two pipeline stages. The
 engine takes one beat of two pixels every 2 ceil(40 / ``LANES``) cycles.
 
@@ -337,7 +342,7 @@ That is 14,336 commands, one per cycle. ``bist_en`` rises one cycle before
 the first command and falls one cycle after the last, so each macro sees a
 cycle with every memory enable low on both sides of a change of
 ``BIST_EN``. The commands go out on the ``bist_*`` bus, registered once in the
-top beside each partition. Each macro's ``lde_mbist_if`` drives the macro's
+west zone where the strip starts and once more beside each partition. Each macro's ``lde_mbist_if`` drives the macro's
 BIST pins, registers the read data at the pins, compares it with the
 background and keeps a sticky fail bit. The 32-bit line buffer uses the
 backgrounds ``0x5555_5555`` and ``0xAAAA_AAAA``.
@@ -363,8 +368,10 @@ Throughput
 ----------
 
 At 10 lanes the engine takes one beat every 8 cycles, 4,000 cycles per 1000
-pixels while streaming. A 1024 x 12 frame therefore streams in 49,152
-cycles. The flush row adds 4,096 cycles and the readout about 600, which are
+pixels while streaming. Row 0 only fills the line buffer and gives no
+windows, so it streams at up to one beat a cycle, and a 1024 x 12 frame
+streams in about 46,000 cycles (3,747 cycles per 1000 pixels on the virus
+frame in run T15). The flush row adds 4,096 cycles and the readout about 600, which are
 reported apart from the streaming figure. The limit is 4,100 cycles per 1000
 pixels from the first to the last accepted beat.
 
@@ -392,24 +399,26 @@ exact multipliers. At 52% the core then needs about 1,430,000 um2. Its
 width is rounded up so that a partition and its 24 um channel are a whole
 number of 120 um TopMetal1 pitches, which puts every partition's supply
 pins on one grid, so the partition measures 1.656 x 0.953 mm (1.74:1) at a
-starting utilization of 52.3%, and the top 7.71 x 1.12 mm (run P3 in
-``runs/``).
+starting utilization of 52.3%, and the top 7.71 x 1.12 mm (run P3).
 
-The measured outlines, which join the limits at RTL freeze:
+The outlines of the released layouts (runs R8 and T15) are below. The
+limits fixed at RTL freeze are 1,578,000 um2 for ``lde_vote`` and
+8,631,000 um2 for ``lde_top``; the top's width follows the synthesized
+area of its own cells, so it moves slightly from build to build.
 
 ==========  =====================  =====================  ===================================
 Level       Die (um)               Core (um)              Area at 52% starting utilization
 ==========  =====================  =====================  ===================================
 lde_vote    1656.00 x 952.56       1640.64 x 937.44       1,538,000 um2 core for 391,000 um2
                                                           of cells and 354,000 um2 of macros
-lde_top     7713.92 x 1118.88      7698.24 x 1103.76      partitions, line buffer and about
+lde_top     7713.44 x 1118.88      7698.08 x 1103.76      partitions, line buffer and about
                                                           408,000 um2 of the top's own cells
 ==========  =====================  =====================  ===================================
 
 The core is inset 7.68 um in x and 7.56 um in y at both levels. After
 routing and the ECO, the partition's cells fill 58.9% of its core (run R4).
 
-The top is about 6.7 x 1.0 mm with the four partitions in a row west to
+The top is about 7.7 x 1.1 mm with the four partitions in a row west to
 east and channels of at most 30 um. The west zone holds the pixel input, the
 line buffer with its pins facing the convolution, the convolution and the
 vote generator next to ``u_vote_0``'s west pins. The AXI4-Lite slave,
@@ -418,7 +427,8 @@ under their pins. The clock and reset pins (``clk``, ``rst_n``, ``aclk``
 and ``aresetn``) sit at the middle of the north edge, where the core
 clock's trunk starts, which halves the trunk's longest reach. A strip
 along the north edge carries ``cfg_*`` and
-``bist_*`` east with a register stage above each partition. The line output
+``bist_*`` east from a launch register stage in the west zone, with a
+register stage above each partition. The line output
 lies next to ``u_vote_3`` in the east zone.
 
 Power
@@ -433,7 +443,10 @@ VSS bus along each of the north and south edges, joined under each other by
 short TopMetal1 jumpers. Five VDD and five VSS taps on TopMetal2 feed the
 grid, each rail alternating between the north and south edges at five
 evenly spaced positions (VDD north, south, north, south, north; VSS the
-opposite). TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
+opposite). A tap on an edge's outer bus sits at its position, and a tap
+on the inner bus moves to the nearest TopMetal2 column of its rail, up to
+60 um away, which it reaches through a TopMetal1 jumper under the outer
+bus. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
 side by side for more than 50 um.
 
 The drop limit is 2% per rail at 1.25 times the worst workload, which is
@@ -448,7 +461,7 @@ Timing budget
 ===========================================  ==================================
 Path                                         Budget at the slow corner
 ===========================================  ==================================
-SRAM read data to its register               Clock-to-output 6.4 to 6.9 ns,
+SRAM read data to its register               Clock-to-output 6.2 to 6.9 ns,
                                              about 1.0 ns left after derate,
                                              uncertainty and setup; the
                                              register sits at the pins

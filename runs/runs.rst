@@ -68,6 +68,8 @@ R7     lde_vote  ECO,       123fa74     +0.031    n/a       +0.002     0        
 R8     lde_vote  ECO,       aa0955c     +0.031    n/a       -0.0007    0         0        554,083          release_build.rst
                  sign-off
 R8     lde_vote  hold fix   86faa28     +0.031    0.000     +0.017     n/a       not run  n/a              release_build.rst
+R8     lde_vote  hold fix,  86faa28     +0.031    n/a       +0.017     0         0        554,098          release_build.rst
+                 sign-off
 T15    lde_top   ECO        aa0955c     -0.287    -0.363    -0.015     0         not run  n/a              release_build.rst
 T15    lde_top   fix,       7f6d357     +0.123    n/a       +0.040     0         0        519,829          release_build.rst
                  sign-off

@@ -14,7 +14,7 @@ lde_top,exceptions,12
 lde_top,hold_slack_ns,0.040396
 lde_top,max_delays_ns,8.47
 lde_top,period_ns,8.47
-lde_top,power_mw,135.799
+lde_top,power_mw,138.599
 lde_top,setup_slack_ns,0.122721
 lde_top,synth_cells,17448
 lde_top,timed_endpoints,38722
@@ -34,7 +34,7 @@ lde_top_ir,exceptions,12
 lde_top_ir,hold_slack_ns,0.040396
 lde_top_ir,max_delays_ns,8.47
 lde_top_ir,period_ns,8.47
-lde_top_ir,power_mw,135.799
+lde_top_ir,power_mw,138.599
 lde_top_ir,setup_slack_ns,0.122721
 lde_top_ir,synth_cells,17448
 lde_top_ir,timed_endpoints,38722

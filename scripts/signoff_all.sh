@@ -27,7 +27,7 @@ failed=0
 record() {
   local name=$1 status=$2
   summary+=("$(printf '%-28s %s' "$name" "$status")")
-  if [[ $status != PASS ]]; then
+  if [[ $status != PASS && $status != "SIGNOFF PASS "* ]]; then
     failed=1
   fi
 }
@@ -46,11 +46,7 @@ signoff_step() {
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   [[ -n $verdict ]] || verdict="no verdict (see $log)"
-  if [[ $verdict == "SIGNOFF PASS" ]]; then
-    record "$name" PASS
-  else
-    record "$name" "$verdict"
-  fi
+  record "$name" "$verdict"
 }
 
 # A run of some checks (--only) ends SIGNOFF PARTIAL at best: it passes when
@@ -137,7 +133,7 @@ if [[ $PART == own ]]; then
     if [[ -f $file ]]; then
       while IFS= read -r line; do
         summary+=("$line")
-        [[ $line =~ ^[^[:space:]]+[[:space:]]+PASS$ ]] || failed=1
+        [[ $line =~ ^[^[:space:]]+[[:space:]]+(PASS|SIGNOFF\ PASS\ .*)$ ]] || failed=1
       done < "$file"
     else
       record "signoff_$level" "FAIL (no $file)"

@@ -230,8 +230,10 @@ which is 1.6% at the workload itself. It is shared between the levels,
 because their drops add: 1.0% for ``lde_top`` from the taps to the
 partitions' pins and 0.6% for ``lde_vote`` from its TopMetal1 pins. The
 chip's own drop to the taps comes on top. On the virus frame the top drops
-0.434% (5.21 mV, run T15), and the partition 0.086% (1.026 mV, run R8), or
-0.076% (0.913 mV) with the hot-spot ECO (run H5).
+0.437% (5.245 mV, T15's release run, with each partition drawing 26.4 mW),
+and the partition 0.085% (1.026 mV, run R8), or 0.076% (0.913 mV) with the
+hot-spot ECO (run H5). At the worst bank the two add to 5.57 mV (0.46%) on
+VDD. The top draws 138.6 mW on the virus frame, the partitions included.
 
 Test
 ----
@@ -252,14 +254,18 @@ left at 0 for the chip to assign.
 ``test_mode`` and ``scan_en`` high and all three clocks pulsed together.
 ``scan_en`` and ``test_mode`` are held low in functional operation.
 
-======  ==============  =====================================
-Chain   Length (T10)    Clocks
-======  ==============  =====================================
-0 to 4  503             ``clk``
-5       498             ``clk``
-6       503             351 on ``clk``, then 152 on ``aclk``
-7       502             418 on ``clk``, then 85 on ``tck``
-======  ==============  =====================================
+Each chain starts with one of a partition's two chains, 1,898 flops on
+``clk``, and ends in the top. Lengths are those of T15, as the scan shift
+check flushed them:
+
+======  ======  ==========  ==========================================
+Chain   Length  In the top  Clocks in the top
+======  ======  ==========  ==========================================
+0 to 4  2,401   503         ``clk``
+5       2,397   499         ``clk``
+6       2,401   503         351 on ``clk``, then 152 on ``aclk``
+7       2,400   502         418 on ``clk``, then 84 on ``tck``
+======  ======  ==========  ==========================================
 
 Chains 6 and 7 pass to ``aclk`` and ``tck`` through lockup latches.
 

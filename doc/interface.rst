@@ -33,28 +33,28 @@ Port           Dir   Description
 Pixel input (west edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ====  ===================================================
-Port               Dir   Description
-=================  ====  ===================================================
-``pix_valid``      in    Beat valid
-``pix_ready``      out   Beat accepted when high with ``pix_valid``
-``pix_data[15:0]`` in    Two pixels. Bits 7:0 are the even column x, bits
-                         15:8 the odd column x+1. Unsigned luma.
-``pix_sof``        in    First beat of a frame (column 0, row 0)
-``pix_eol``        in    Last beat of a line (columns width-2 and width-1)
-=================  ====  ===================================================
+==================  ====  ===================================================
+Port                Dir   Description
+==================  ====  ===================================================
+``pix_valid``       in    Beat valid
+``pix_ready``       out   Beat accepted when high with ``pix_valid``
+``pix_data[15:0]``  in    Two pixels. Bits 7:0 are the even column x, bits
+                          15:8 the odd column x+1. Unsigned luma.
+``pix_sof``         in    First beat of a frame (column 0, row 0)
+``pix_eol``         in    Last beat of a line (columns width-2 and width-1)
+==================  ====  ===================================================
 
 Line records (east edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ====  ==================================================
-Port                Dir   Description
-==================  ====  ==================================================
-``line_valid``      out   Record valid
-``line_ready``      in    Record accepted when high with ``line_valid``
-``line_data[31:0]`` out   Candidate record, format below
-``line_last``       out   High on the 16th record of a frame
-==================  ====  ==================================================
+===================  ====  ==================================================
+Port                 Dir   Description
+===================  ====  ==================================================
+``line_valid``       out   Record valid
+``line_ready``       in    Record accepted when high with ``line_valid``
+``line_data[31:0]``  out   Candidate record, format below
+``line_last``        out   High on the 16th record of a frame
+===================  ====  ==================================================
 
 A record is laid out so that comparing two records as unsigned 32-bit
 numbers compares their keys {count, angle, rho}:
@@ -196,15 +196,15 @@ boundary scan. ``trst_n`` low forces Test-Logic-Reset asynchronously, and
 the TAP follows ``tap_tms`` from the first rising ``tck`` edge after
 ``trst_n`` rises. Capture-IR loads ``4'b0001``.
 
-===============  ==========  ====  =========================================
-Instruction      Code        Bits  Data register
-===============  ==========  ====  =========================================
-``IDCODE``       ``0001``    32    ``32'h1000_1001``; selected in
-                                   Test-Logic-Reset
-``MBIST_START``  ``1000``    1     Update-DR with a 1 requests an MBIST run
-``MBIST_STATUS`` ``1001``    20    Captured status, below
-``BYPASS``       ``1111``    1     Captures 0; every other code selects it
-===============  ==========  ====  =========================================
+================  ==========  ====  =========================================
+Instruction       Code        Bits  Data register
+================  ==========  ====  =========================================
+``IDCODE``        ``0001``    32    ``32'h1000_1001``; selected in
+                                    Test-Logic-Reset
+``MBIST_START``   ``1000``    1     Update-DR with a 1 requests an MBIST run
+``MBIST_STATUS``  ``1001``    20    Captured status, below
+``BYPASS``        ``1111``    1     Captures 0; every other code selects it
+================  ==========  ====  =========================================
 
 ``MBIST_STATUS`` is shifted out least significant bit first:
 
@@ -232,30 +232,30 @@ active at the start of the next frame after ``CTRL.COMMIT`` is set (see
 "Configuration commit"). Reset values apply to both the staged and the
 active copy.
 
-============  ==================  ======  =======  ===========================
-Address       Name                Access  Kind     Reset
-============  ==================  ======  =======  ===========================
-``0x000``     ``ID``              RO      -        ``0x4C44_0001``
-``0x004``     ``CTRL``            RW      control  0
-``0x008``     ``STATUS``          RO/W1C  status   0
-``0x00C``     ``IRQ_ENABLE``      RW      control  0
-``0x010``     ``FRAME_SIZE``      RW      frame    width 1024, height 384
-``0x014``     ``THRESHOLD``       RW      frame    0
-``0x018``     ``SHIFT``           RW      frame    0
-``0x01C``     ``RHO_OFFSET``      RW      frame    0
-``0x020``     ``RHO_SCALE``       RW      frame    0
-``0x024``     ``CAND_MIN``        RW      frame    1
-``0x028``     ``VOTE_COUNT``      RO      status   0
-``0x02C``     ``FRAME_COUNT``     RO      status   0
-``0x030``     ``MBIST_CTRL``      WO      control  -
-``0x034``     ``MBIST_STATUS``    RO      status   0
-``0x040``     ``W1_0`` to ``W1_8``  RW    frame    0 (``0x040`` to ``0x060``)
-``0x064``     ``W2``              RW      frame    0
-``0x070``     ``BIAS1_0`` to ``BIAS1_3``  RW  frame  0 (``0x070`` to ``0x07C``)
-``0x080``     ``BIAS2``           RW      frame    0
-``0x0C0``     ``OOR_COUNT_0`` to ``_3``  RO  status  0 (``0x0C0`` to ``0x0CC``)
-``0x100``     ``ANGLE_0`` to ``ANGLE_31``  RW  frame  0 (``0x100`` to ``0x17C``)
-============  ==================  ======  =======  ===========================
+============  ===========================  ======  =======  ===========================
+Address       Name                         Access  Kind     Reset
+============  ===========================  ======  =======  ===========================
+``0x000``     ``ID``                       RO      -        ``0x4C44_0001``
+``0x004``     ``CTRL``                     RW      control  0
+``0x008``     ``STATUS``                   RO/W1C  status   0
+``0x00C``     ``IRQ_ENABLE``               RW      control  0
+``0x010``     ``FRAME_SIZE``               RW      frame    width 1024, height 384
+``0x014``     ``THRESHOLD``                RW      frame    0
+``0x018``     ``SHIFT``                    RW      frame    0
+``0x01C``     ``RHO_OFFSET``               RW      frame    0
+``0x020``     ``RHO_SCALE``                RW      frame    0
+``0x024``     ``CAND_MIN``                 RW      frame    1
+``0x028``     ``VOTE_COUNT``               RO      status   0
+``0x02C``     ``FRAME_COUNT``              RO      status   0
+``0x030``     ``MBIST_CTRL``               WO      control  -
+``0x034``     ``MBIST_STATUS``             RO      status   0
+``0x040``     ``W1_0`` to ``W1_8``         RW      frame    0 (``0x040`` to ``0x060``)
+``0x064``     ``W2``                       RW      frame    0
+``0x070``     ``BIAS1_0`` to ``BIAS1_3``   RW      frame    0 (``0x070`` to ``0x07C``)
+``0x080``     ``BIAS2``                    RW      frame    0
+``0x0C0``     ``OOR_COUNT_0`` to ``_3``    RO      status   0 (``0x0C0`` to ``0x0CC``)
+``0x100``     ``ANGLE_0`` to ``ANGLE_31``  RW      frame    0 (``0x100`` to ``0x17C``)
+============  ===========================  ======  =======  ===========================
 
 ``CTRL``
 
@@ -269,9 +269,9 @@ Bit   Field         Description
 
 ``STATUS``
 
-====  ==============  =====================================================
+====  ==============  =======================================================
 Bit   Field           Description
-====  ==============  =====================================================
+====  ==============  =======================================================
 0     ``FRAME_DONE``  Sticky, write 1 to clear. Set when the 16th record of a
                       frame has left on ``line_*``.
 1     ``FRAME_ERR``   Sticky, write 1 to clear. Set when a frame is aborted
@@ -280,7 +280,7 @@ Bit   Field           Description
 8     ``BUSY``        A frame is in progress (from its ``pix_sof`` until its
                       readout has ended)
 9     ``SWEEP``       The clear sweep is running
-====  ==============  =====================================================
+====  ==============  =======================================================
 
 ``axil_irq`` is high while any sticky ``STATUS`` bit is set whose bit in
 ``IRQ_ENABLE`` (bits 2:0) is set. A sticky bit that is set by hardware in the

@@ -63,30 +63,31 @@ The partition's share is at most 3.97 ns from its pin to its clears, which
 leaves the top 4.5 ns up to each partition's ``rst_n`` pin, the pin's
 functional budget. The top's flow times the whole path through the
 partition's view, whose setup arc on ``rst_n`` carries the partition's
-share, and flat timing checks it from the port to every clear. In the partition the pin register and the bypass meet in
-one mux, which drives the 3,786 clears through a buffer tree of four levels
-with at most eight loads on each buffer. The partition's timing view is
+share, and flat timing checks it from the port to every clear. In the
+partition the pin register and the bypass meet in one mux, which drives the
+3,786 clears through a buffer tree of four levels with at most eight loads
+on each buffer. The partition's timing view is
 written with ``test_mode`` free, so the setup arc of its ``rst_n`` pin
 includes the bypass.
 
 ``trst_n`` clears the TAP asynchronously, as IEEE 1149.1 expects.
 
-==========  =====================  ==========================================
-Reset       Minimum length         What it clears
-==========  =====================  ==========================================
-``rst_n``   4 ``clk`` cycles,      Every core register: configuration (staged
-            with ``clk`` running   and active), status and counters, the
-                                   frame in progress, votes and records in
-                                   flight, the MBIST controller, the four
-                                   partitions, and the AXI-to-core write
-                                   carriers. SRAM contents are not cleared
-                                   by the reset itself but by the sweep that
-                                   follows it.
-``aresetn`` 4 ``aclk`` cycles,     The AXI slave's handshake and response
-            with ``aclk`` running  state and ``axil_irq``. No core register.
-``trst_n``  50 ns; ``tck`` may     The TAP state machine, instruction and
-            be stopped             data registers, and a TAP request in flight
-==========  =====================  ==========================================
+===========  =====================  ==========================================
+Reset        Minimum length         What it clears
+===========  =====================  ==========================================
+``rst_n``    4 ``clk`` cycles,      Every core register: configuration (staged
+             with ``clk`` running   and active), status and counters, the
+                                    frame in progress, votes and records in
+                                    flight, the MBIST controller, the four
+                                    partitions, and the AXI-to-core write
+                                    carriers. SRAM contents are not cleared
+                                    by the reset itself but by the sweep that
+                                    follows it.
+``aresetn``  4 ``aclk`` cycles,     The AXI slave's handshake and response
+             with ``aclk`` running  state and ``axil_irq``. No core register.
+``trst_n``   50 ns; ``tck`` may     The TAP state machine, instruction and
+             be stopped             data registers, and a TAP request in flight
+===========  =====================  ==========================================
 
 Four cycles cover the two synchronizer stages, the partitions' pin register
 and one edge of margin.
@@ -287,8 +288,8 @@ when:
 * c is strictly greater than every neighbour read before it; and
 * c is at least equal to every neighbour read after it,
 
-where the neighbours are the other bins (a', r') with |a' - a| <= 1 and
-|r' - r| <= 1. Bins outside 0 to 255 in rho or 0 to 31 in angle count as 0.
+where the neighbours are the other bins (a', r') with ``|a' - a| <= 1``
+and ``|r' - r| <= 1``. Bins outside 0 to 255 in rho or 0 to 31 in angle count as 0.
 Angle 31 and angle 0 are not neighbours, so the programmed angle table
 should not span a full half-turn. The window crosses partition edges
 through the column exchange.

@@ -338,38 +338,47 @@ The maps of R8 and H5, both workloads and both rails, at one colour scale
 ``runs/ir/lde_vote_NET_WORKLOAD_h5.png``, drawn by ``scripts/ir_map.py``
 from the sign-off runs' drop files as ``make signoff`` draws them.
 
-The top, T15 and H6:
+The top, T15 and H6, from the release runs (below), which count each
+partition at 26.4 mW, the larger of R8's 26.34 mW and H5's 26.40 mW.
+T15's and H6's first runs had counted R4's 25.7 mW and read 135.80 mW,
+4.82 mV on VDD and 5.21 mV on VSS.
 
 ========  ========  ==========  ===================  ===================  ===============================
 Run       Workload  Power (mW)  VDD peak (mV)        VSS peak (mV)        Worst point
 ========  ========  ==========  ===================  ===================  ===============================
-T15       virus     135.80      4.82                 5.21                 VSS at (597.5, 672.5), west
+T15       virus     138.60      4.92                 5.24                 VSS at (597.5, 672.5), west
                                                                           zone
-T15       MBIST     124.05      4.84                 4.51                 VDD at (5203.2, 1039.5), north
+T15       MBIST     126.85      4.94                 4.60                 VDD at (5203.2, 1039.5), north
                                                                           strip above ``g_part[2]``
-H6        virus     135.80      4.82                 5.21                 as T15
+H6        virus     138.60      4.92                 5.24                 as T15
 ========  ========  ==========  ===================  ===================  ===============================
 
-The virus frame is the worst workload at the top (5.21 mV, 0.434%). H6
-reads as T15, because the top counts each partition by its fixed 25.7 mW
-at its supply pins, whatever its grid inside. H6 gives SIGNOFF PASS under
-``signoff/lde_top_ir.toml`` (29 checks passed), with the partition's ECO
-run as its partition's own passing run, and its goal of at most 6 mV.
+The virus frame is the worst workload at the top (5.245 mV, 0.437%). H6
+reads as T15, because the top counts each partition by its fixed power at
+its supply pins, whatever its grid inside. H6 gives SIGNOFF PASS under
+``signoff/lde_top_ir.toml`` with the release bars (30 checks passed), with
+the partition's ECO run as its partition's own passing run, and its goal of
+at most 6 mV.
 
 The drop at the worst bank is the top's drop at the partition's supply
-pins plus the partition's own peak. On the virus frame the top's worst
-partition pins are ``g_part[2]``'s on VDD (4.56 mV at (5187, 1032)) and
-``g_part[1]``'s on VSS (4.28 mV at (3484, 1020)):
+pins plus the partition's own peak. The top's worst partition pins are
+``g_part[2]``'s on VDD (at (5187, 1032)) and ``g_part[1]``'s on VSS (at
+(3484, 1020)) under both workloads:
 
-====  ======================  ======================  =====================
-Rail  Top at the partition    Partition peak,         Worst bank,
-      (mV)                    R8 / H5 (mV)            R8 / H5 (mV)
-====  ======================  ======================  =====================
-VDD   4.56                    1.03 / 0.91             5.59 / 5.47 (0.46%)
-VSS   4.28                    0.74 / 0.75             5.02 / 5.03 (0.42%)
-====  ======================  ======================  =====================
+========  ====  ====================  ====================  ======================
+Workload  Rail  Top at the partition  Partition peak,       Worst bank,
+                (mV)                  R8 / H5 (mV)          R8 / H5 (mV)
+========  ====  ====================  ====================  ======================
+virus     VDD   4.66                  1.03 / 0.91           5.69 / 5.57 (0.46%)
+virus     VSS   4.36                  0.74 / 0.75           5.10 / 5.11 (0.43%)
+MBIST     VDD   4.70                  0.99 / 0.91           5.69 / 5.61 (0.47%)
+MBIST     VSS   4.37                  0.84 / 0.74           5.21 / 5.11 (0.43%)
+========  ====  ====================  ====================  ======================
 
-Both stay far under the 1.6% (19.2 mV) that the two levels share at the
-workload itself. The top's maps, at one scale (0 to 8 mV), are
-``runs/ir/lde_top_NET_virus_t15.png``, ``lde_top_NET_virus_h6.png`` and
-``lde_top_NET_mbist_t15.png``.
+The MBIST rows take the top's figure with each partition at 26.4 mW, as
+the configuration gives it, while a partition draws 22.5 mW in MBIST, so
+they are high. Every figure stays far under the 1.6% (19.2 mV) that the
+two levels share at the workload itself. The top's maps, at one scale (0
+to 8 mV), are ``runs/ir/lde_top_NET_virus_t15.png``,
+``lde_top_NET_virus_h6.png`` and ``lde_top_NET_mbist_t15.png``, drawn from
+the release runs.

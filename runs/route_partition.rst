@@ -1,5 +1,5 @@
 Detailed routing, ECO and first sign-off of the partition (runs R2 and R3)
-=========================================================================
+==========================================================================
 
 Run R2 took the global route of run R1 (``5_1_grt.odb``) through detailed
 routing at eight threads and through fill and stream-out, and the sign-off

@@ -54,7 +54,7 @@ Power and drop
 ==========  ========  ==========  ============  =================
 Level       Workload  Power (mW)  Drop (mV)     Drop (% / limit)
 ==========  ========  ==========  ============  =================
-lde_vote    virus     25.62  0.694     0.058 / 0.6
+lde_vote    virus     25.62       0.694         0.058 / 0.6
 lde_vote    MBIST     21.73       0.705         0.059 / 0.6
 lde_top     virus     135.23      16.887        1.407 / 1.0
 lde_top     MBIST     123.45      16.891        1.408 / 1.0

@@ -271,7 +271,10 @@ $(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vot
 # part always ends without error and leaves its verdicts to the last part,
 # which fails unless all pass.
 VOTE_SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL)
+# RELEASE=1 judges with the release bars, on figures that an earlier run
+# recorded
+RELEASE ?= 0
+SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL) RELEASE=$(RELEASE)
 
 signoff-vote: vote-finish vote-abstract
 	$(SIGNOFF_ENV) THREADS=$(VOTE_SIGNOFF_JOBS) PART=vote scripts/signoff_all.sh

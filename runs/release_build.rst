@@ -266,16 +266,94 @@ run the partition's hot-spot sign-off again) signed off H6 under
 included, with the same timing, clock and drop figures as T15's first run.
 ``runs/hotspot_ir.rst`` gives the drop before and after.
 
-T15's second run and the hand-off
----------------------------------
+The hand-off
+------------
 
-T15's whole run with the frozen partition was started again at 09:38, after
-R8's run had passed, and had not ended when this record was written.
 ``make handoff`` at ``8974edb`` handed off H5 and T15 with H5's GDS, every
 read-back check passing, each manifest naming its passing run (H5's and
 H6's), and the hand-off SDC giving sign-off's worst slack in every mode
-and corner (``doc/integration.rst``). Its first try had failed the
+and corner (``runs/handoff_release.txt``). Its first try had failed the
 read-back of the partition's slow Liberty, because the check still
 expected ``test_mode`` to have no arc, while the partition's views are now
-written with ``test_mode`` free so that they carry the reset bypass. The
-top's MBIST power run on T15 passed: 124.0 mW and 0.404% (4.84 mV).
+written with ``test_mode`` free so that they carry the reset bypass.
+
+Release runs
+------------
+
+T15's second whole run, started at 09:38, was stopped at the session's
+end. Before it was started again, a reading of the configurations found
+that the top counted each partition at R4's 25.7 mW, while R8 draws
+26.34 mW and H5 26.40 mW on the virus frame. Both top configurations now
+take 26.4 mW (``66b3a34``), and sign-off's ``power`` and ``ir`` checks,
+run alone with ``--record`` on T15 and H6, renewed the top's recorded
+power from 135.8 to 138.6 mW (``4d6b2ca``). The drop went from 5.21 to
+5.245 mV.
+
+The release runs then judged the release build's layouts with the release
+bars, in a second clean clone with copies of the release build's
+``lde_vote`` and ``lde_top`` folders and an empty ``build/signoff``, as
+``RELEASE=1 scripts/signoff_all.sh`` runs them: the partition's parts at
+``b9a5a84``, the top's at ``4d6b2ca``, and the own-check part, which reads
+all four parts' lines, at ``c808f32``. Each level ran at 4 threads, the
+partition's two beside each other and then the top's two. All four gave
+SIGNOFF PASS with ``--release``, which leaves out the kit's extra DRC
+rules at over 10,000 cells, and ``record`` found every figure within 2% of
+``runs/signoff.csv``. ``lock`` is not applicable in a clone; ``signoff
+lock`` in the working tree passed.
+
+=================================  ===========  ==========  =========  ========
+Run                                Layout       Commit      Checks     Time
+=================================  ===========  ==========  =========  ========
+``lde_vote --release``             R8           b9a5a84     29 passed  25 min
+``lde_vote_ir --release``          H5           b9a5a84     30 passed  26 min
+``lde_top --release``              T15          4d6b2ca     30 passed  82 min
+``lde_top_ir --release``           H6           4d6b2ca     30 passed  82 min
+own-check part                     H5 and T15   c808f32     all pass   21 min
+=================================  ===========  ==========  =========  ========
+
+Their main figures, extracted from the runs' reports, are in
+``runs/release_signoff.txt``. The MBIST power runs gave 22.4 mW and
+0.992 mV on R8, 22.5 mW and 0.911 mV on H5, and 126.85 mW and 4.94 mV
+(0.412%) at the top, against the virus frame's 1.026, 0.913 and 5.245 mV,
+so the virus frame is the worst workload at each level but for the
+partition's VSS, where MBIST reads 0.840 mV on R8 against 0.741 mV.
+
+The first try of the own-check part would have failed: its per-level
+lines marked a passing run as failed, because they matched the verdict
+line exactly and sign-off prints the check counts after ``SIGNOFF PASS``.
+This was found by reading the parts' lines before the own part ran, and
+fixed in ``c808f32``. The own part's summary::
+
+  lde_vote                     SIGNOFF PASS lde_vote: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  lde_vote_mbist_power         PASS
+  lde_vote_ir                  SIGNOFF PASS lde_vote_ir: 30 passed; not applicable: lock, rebuilt, levels, faults
+  lde_vote_ir_mbist_power      PASS
+  lde_top                      SIGNOFF PASS lde_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  lde_top_mbist_power          PASS
+  lde_top_ir                   SIGNOFF PASS lde_top_ir: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  lde_top_ir_mbist_power       PASS
+  flat_timing                  PASS
+  scan_shift                   PASS
+  netlist_mbist                PASS
+                               netlist MBIST PASS: all 17 macros tested through both ports without a fail (lde_top/6_final.v, lde_vote/7_ir.v)
+  xprop                        PASS
+  mbist_fault                  PASS
+  tm2_spacing_top              PASS
+  tm2_spacing_vote             PASS
+  tm2_spacing_top_ir           PASS
+  tm2_spacing_vote_ir          PASS
+  measures_vote                PASS
+  measures_top                 PASS
+  ir_map_lde_vote              PASS
+  (and the seven other drop maps, PASS)
+
+Flat timing of H5 in T15 gave func setup +0.006 ns and hold +0.032 ns,
+and shift setup +3.275 ns. Every chain shifted its length (1,898 in the
+partition, 2,397 to 2,401 at the top), and netlist MBIST saw ``done``
+14,458 cycles after the request. The top's drop maps in ``runs/ir`` were
+drawn again from these runs.
+
+A probe after the release runs, the kit's antenna deck made stricter
+(``runs/antenna_strict.rst``), marks one gate inside bank 3's SRAM in every
+partition at a ratio of 256.4 and one logic gate of H5 at 200.3. Sign-off
+and the kit's own deck pass both. They are not fixed in this release.

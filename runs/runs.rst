@@ -83,6 +83,14 @@ H5     lde_vote  hot-spot   86faa28     +0.006    n/a       +0.034     n/a      
 H6     lde_top   H5's       7efa66e     +0.123    n/a       +0.040     n/a       0        519,829          hotspot_ir.rst
                  views,
                  sign-off
+R8     lde_vote  release    b9a5a84     +0.031    n/a       +0.017     n/a       0        554,098          release_build.rst
+                 sign-off
+H5     lde_vote  release    b9a5a84     +0.006    n/a       +0.034     n/a       0        554,120          release_build.rst
+                 sign-off
+T15    lde_top   release    4d6b2ca     +0.123    n/a       +0.040     n/a       0        519,829          release_build.rst
+                 sign-off
+H6     lde_top   release    4d6b2ca     +0.123    n/a       +0.040     n/a       0        519,829          release_build.rst
+                 sign-off
 H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
                  ECO,
                  sign-off

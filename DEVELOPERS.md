@@ -36,5 +36,13 @@ them. Implementation settings belong in `signoff/lde_vote.toml` and
   partition's two sign-offs then run beside the top's build. Its whole
   sign-off runs write `runs/signoff.csv` (`--record`); commit that file
   with the run's record.
+* `make signoff RELEASE=1` runs the same parts with the release bars
+  (`signoff run --release`), which compare with the recorded figures and
+  record none. The release runs of 1.0 ran its parts by hand
+  (`RELEASE=1 PART=... scripts/signoff_all.sh`) on copies of the release
+  build's checkpoints.
+* `scripts/antenna_strict.sh GDS TOPCELL OUT` runs the kit's antenna deck
+  made stricter (a diode counts only on the layers that join it); it is not
+  part of `make signoff`.
 * A run that decided something gets a record in `runs/` and a row in
   `runs/runs.rst`.

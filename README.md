@@ -138,8 +138,8 @@ Weaknesses and items not checked:
   partition bench had wrong (`pix_valid` is held low from time 0).
 * The partition is 80% over its cell estimate and its outline is larger
   than planned (`runs/synthesis_lanes.rst`).
-* CI passed in 730 s at the end of the previous work on this machine; it
-  is run again on the final commit before landing.
+* `.ci/run` passed in 677 s on a clean clone of `f42d2a4` with an empty
+  `HOME`, with no other run on the machine.
 
 ## Building and testing
 

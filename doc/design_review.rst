@@ -102,8 +102,8 @@ First review
      - medium
      - TopMetal1 jumpers under the other bus with TopVia2 arrays.
      - Top-level grid and LVS checks, TopMetal2 spacing script and drop
-       maps, run on T10 (LVS clean, no spacing violation, drop 0.40% and
-       0.44%)
+       maps, in the release runs of T15 and H6 (LVS clean, no spacing
+       violation, drop 0.437% on the virus frame and 0.412% on MBIST)
    * - DR13
      - ``aclk`` arrives after ``clk`` by the divider's delay, which broke
        hold once integrated.
@@ -111,7 +111,8 @@ First review
      - Source latency window of 0 to 0.6 ns on ``aclk`` in every SDC,
        stated in the integration notes.
      - Setup and hold in every mode at both corners at sign-off: every
-       path between ``clk`` and ``aclk`` meets them in run T10
+       path between ``clk`` and ``aclk`` meets them in the release runs of
+       T15 and H6
    * - DR14
      - Unsigned luma in a signed lane read 200 as -56.
      - medium
@@ -166,7 +167,8 @@ First review
      - Figures corrected, read registers at the pins, delay cells on
        register-to-SRAM paths.
      - Slow-corner setup and fast-corner hold at every macro pin at
-       sign-off: runs R5 (the 16 banks) and T10 (the line buffer) meet both
+       sign-off: the release runs of R8 and H5 (the 16 banks) and of T15
+       and H6 (the line buffer) meet both
    * - DR22
      - A readout could overwrite records still waiting under a long
        ``line_ready`` stall.
@@ -212,8 +214,9 @@ Second review
      - The partition bench has an MBIST run on all four banks, and the
        partition's power and drop are to be run on both workloads with the
        larger held to 0.6%.
-     - ``vote:mbist``; power and drop on both workloads at sign-off, run R5
-       (0.058% on the virus frame, 0.059% on MBIST)
+     - ``vote:mbist``; power and drop on both workloads at sign-off, the
+       release runs of R8 (0.085% on the virus frame, 0.083% on MBIST) and
+       H5 (0.076% on both)
    * - R4
      - Zero padding could mean lane value 0, which gives a false line along
        every border.

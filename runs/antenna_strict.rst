@@ -34,7 +34,10 @@ its pin edge, under the pins ``A_ADDR[8]`` and ``A_BIST_ADDR[8]``. The
 macro alone is clean, so the partition's own wiring brings the ratio over
 200. Of the nets at those pins only ``A_BIST_ADDR[8]`` (``net3814``, driven
 by ``wire3817``) carries long Metal2, 180 um against 24 um or less on the
-others, so it is most likely the net. Its Metal2 reaches the macro without
+others, so it is most likely the net. The macro's LEF gives that pin a
+gate area of 0.20085 um2 and 14.19 um2 of its own Metal2, so a ratio of
+256.4 needs about 37 um2 of the partition's Metal2, which 180 um of
+minimum-width wire gives. Its Metal2 reaches the macro without
 a diode, because its driver joins it only through Metal3 and above. The
 ratio is 256.4 at Metal2 and stays there up the stack. R8's routing already
 has it, so the hot-spot ECO did not cause it.

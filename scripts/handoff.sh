@@ -47,6 +47,12 @@ case $level in
     ;;
   *) stop "unknown level" ;;
 esac
+# A hand-off names the commit that built it, so the tracked files must be
+# that commit's.
+git rev-parse --short HEAD > /dev/null 2>&1 || stop "not in a git checkout"
+if [[ -n $(git status --porcelain --untracked-files=no) ]]; then
+  stop "the working tree has local changes; a hand-off comes from a clean commit"
+fi
 for file in "$source_dir/$checkpoint.odb" "$source_dir/$gds.gds"; do
   [[ -f $file ]] || stop "$file is missing"
 done
@@ -112,9 +118,6 @@ done
 # The sign-off run is named when its report lists this very database.
 database_sum=$(sha256sum "$source_dir/$checkpoint.odb" | cut -d' ' -f1)
 commit=$(git rev-parse --short HEAD)
-if [[ -n $(git status --porcelain --untracked-files=no) ]]; then
-  commit="$commit with local changes"
-fi
 signoff="no sign-off run of this database"
 report=$signoff_runs/$run/report.json
 if [[ -f $report ]]; then

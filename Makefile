@@ -25,7 +25,7 @@ yosys_stage = mkdir -p $(@D) && LEVEL=$(1) OUT=$(@D) FILE_LIST='$(2)' YOSYS_MAX_
 
 FORCE:
 
-.PHONY: FORCE all vote top signoff signoff-vote signoff-vote-ir signoff-top signoff-top-ir handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
+.PHONY: FORCE all vote top signoff signoff-vote signoff-vote-ir signoff-antenna-vote signoff-top signoff-top-ir signoff-antenna-top handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-fix vote-finish \
   vote-check vote-early \
   top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
@@ -226,10 +226,11 @@ top-early: $(TOP)/1_synth.v
 # Hot-spot ECO, after the frozen flow
 # Local straps and via stacks where the drop maps peak, on the finished
 # layout, with checkpoints of their own (7_ir) so that the frozen flow's
-# databases stay as they are. The top keeps its layout and takes the
-# partition's ECO views and GDS.
+# databases stay as they are. The antenna ECO follows it (8_ant): jumpers in
+# the metal layers, with every cell and base layer kept. The top keeps its
+# layout and takes the partition's ECO views and GDS.
 .PHONY: vote-ir top-ir
-vote-ir: $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef
+vote-ir: $(VOTE)/8_ant.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef
 top-ir: $(TOP)/7_ir.gds
 
 $(VOTE)/eco_ir.stamp: flow/extract.tcl flow/eco_ir.tcl flow/lde_vote/eco_ir.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
@@ -242,16 +243,29 @@ $(VOTE)/7_ir.odb: $(VOTE)/6_final.gds $(VOTE)/eco_ir.stamp
 $(VOTE)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
+# The hot-spot ECO's own GDS, which the own checks compare with the 1.0
+# release's (H5) and on which the stricter antenna probe must still fail
 $(VOTE)/7_ir.gds: $(VOTE)/7_ir.odb $(VOTE)/stream_ir.stamp
 	CHECKPOINT=7_ir GDS=7_ir BLOCK_GDS=7_ir BLOCK_VIEWS=ir/abstract \
 	  $(call openroad_stage,lde_vote,flow/stream.tcl,stream_ir)
 
+$(VOTE)/eco_antenna.stamp: flow/extract.tcl flow/eco_antenna.tcl flow/antenna_nets.tcl flow/lde_vote/eco_antenna.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+	@$(stamp)
+
+$(VOTE)/8_ant.odb: $(VOTE)/7_ir.odb $(VOTE)/eco_antenna.stamp
+	$(call openroad_stage,lde_vote,flow/eco_antenna.tcl,eco_antenna)
+
+$(VOTE)/8_ant.gds: $(VOTE)/8_ant.odb $(VOTE)/stream_ir.stamp
+	CHECKPOINT=8_ant GDS=8_ant BLOCK_GDS=8_ant BLOCK_VIEWS=ir/abstract \
+	  $(call openroad_stage,lde_vote,flow/stream.tcl,stream_ant)
+
 # The abstract script reads 6_final from its folder, so the ECO's views are
-# written in a folder whose 6_final is the ECO's database. The top was laid
-# out with the frozen LEF, which the ECO must leave as it was.
-$(VOTE)/ir/abstract/lde_vote.lef: $(VOTE)/7_ir.gds $(VOTE)/abstract/lde_vote.lef $(VOTE)/abstract.stamp
+# written in a folder whose 6_final is the released database (8_ant), one
+# corner a session. The top was laid out with the frozen LEF, which the ECOs
+# must leave as it was.
+$(VOTE)/ir/abstract/lde_vote.lef: $(VOTE)/8_ant.gds $(VOTE)/abstract/lde_vote.lef $(VOTE)/abstract.stamp
 	mkdir -p $(VOTE)/ir/abstract
-	ln -sf ../7_ir.odb $(VOTE)/ir/6_final.odb
+	ln -sf ../8_ant.odb $(VOTE)/ir/6_final.odb
 	for corner in fast typ slow; do \
 	  CORNER=$$corner LEVEL=lde_vote OUT=$(VOTE)/ir THREADS=$(THREADS) openroad -no_splash -exit flow/abstract.tcl \
 	    > $(VOTE)/ir/abstract_$$corner.log 2>&1 || { tail -30 $(VOTE)/ir/abstract_$$corner.log; exit 1; }; \
@@ -261,8 +275,8 @@ $(VOTE)/ir/abstract/lde_vote.lef: $(VOTE)/7_ir.gds $(VOTE)/abstract/lde_vote.lef
 $(TOP)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef $(TOP)/stream_ir.stamp
-	CHECKPOINT=6_final GDS=7_ir BLOCK_GDS=7_ir BLOCK_VIEWS=ir/abstract \
+$(TOP)/7_ir.gds: $(TOP)/6_final.gds $(VOTE)/8_ant.gds $(VOTE)/ir/abstract/lde_vote.lef $(TOP)/stream_ir.stamp
+	CHECKPOINT=6_final GDS=7_ir BLOCK_GDS=8_ant BLOCK_VIEWS=ir/abstract \
 	  $(call openroad_stage,lde_top,flow/stream.tcl,stream_ir)
 
 # Sign-off of every level from its final database, then the own checks
@@ -291,18 +305,29 @@ signoff-top: top-finish signoff-vote
 signoff-top-ir: signoff-vote-ir top-ir
 	$(SIGNOFF_ENV) PART=top_ir scripts/signoff_all.sh
 
-signoff: signoff-vote signoff-vote-ir signoff-top signoff-top-ir
+# Checks of the antenna ECO: base layers and the stricter antenna probe on
+# the partition, and the probe on the top's GDS. They run beside the
+# sign-off runs, on ANTENNA_JOBS threads each.
+ANTENNA_JOBS ?= 4
+signoff-antenna-vote: vote-ir
+	$(SIGNOFF_ENV) THREADS=$(ANTENNA_JOBS) PART=antenna_vote scripts/signoff_all.sh
+
+signoff-antenna-top: top-ir
+	$(SIGNOFF_ENV) THREADS=$(ANTENNA_JOBS) PART=antenna_top scripts/signoff_all.sh
+
+signoff: signoff-vote signoff-vote-ir signoff-antenna-vote signoff-top signoff-top-ir signoff-antenna-top
 	$(SIGNOFF_ENV) PART=own scripts/signoff_all.sh
 
 # Hand-off views of both levels in build/handoff/LEVEL: GDS, LEF, netlist,
 # Liberty and SPEF at the slow, typical and fast corners, and SDC for every
-# mode and corner. The release hands off the partition's hot-spot ECO
-# (checkpoint 7_ir, sign-off run lde_vote_ir) and the top's frozen database
-# with the GDS that holds that ECO (7_ir, run lde_top_ir). VOTE_FINAL,
+# mode and corner. The release hands off the partition after its hot-spot
+# and antenna ECOs (checkpoint 8_ant, sign-off run lde_vote_ir) and the
+# top's frozen database with the GDS that holds that partition (7_ir, run
+# lde_top_ir). VOTE_FINAL,
 # TOP_FINAL and TOP_GDS name other checkpoints, with VOTE_RUN and TOP_RUN
 # their sign-off runs; netlist MBIST in make signoff reads VOTE_FINAL's and
 # TOP_FINAL's netlists.
-VOTE_FINAL ?= 7_ir
+VOTE_FINAL ?= 8_ant
 VOTE_RUN ?= lde_vote_ir
 TOP_FINAL ?= 6_final
 TOP_GDS ?= 7_ir

@@ -432,6 +432,74 @@ netlist with one flop's clock pin on a floating net, read with
 endpoints that were not taken as stopped either, and so did the same flop
 with its clock pin on a tie cell.
 
+Checks of the antenna ECO
+-------------------------
+
+The antenna ECO (``flow/eco_antenna.tcl``, checkpoint ``8_ant``) may change
+the metal layers only. Two checks judge it in ``make signoff``; they run
+beside the sign-off runs as the parts ``antenna_vote`` and ``antenna_top``
+of ``scripts/signoff_all.sh``.
+
+Base layers and placed instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/base_layers.py`` reads a GDS and the DEF of the same database. For
+every GDS layer that is not a metal or via layer of the interconnect stack
+(Metal1 to TopMetal2 and Via1 to TopVia2, every datatype), ``Cont``
+included, it flattens the shapes into the top cell's coordinates, merges
+them and takes the SHA-256 of the sorted polygons; for the DEF's
+``COMPONENTS`` it takes the SHA-256 of the sorted lines of name, master,
+location and orientation. ``write`` stores the digests, ``check`` compares
+them with stored ones and fails on any layer or on the instance list that
+differs, on a layer missing on either side, on a GDS without ``Cont``, on an
+unplaced or unparsed component and on a count that does not match its
+``COMPONENTS`` line.
+
+The stored side, ``runs/base_layers_h5.json``, was written by the script
+from H5 as release 1.0 builds it: the hot-spot ECO's ``7_ir.gds`` and
+``7_ir.def`` of the release build, whose ``7_ir.odb`` a clean build of
+``9630a2f`` made again bit for bit. The file names its source. In ``make
+signoff`` three steps use it:
+
+==========================  =====================================================
+Step                        Passes when
+==========================  =====================================================
+``base_layers``             the released partition (``8_ant.gds``, ``8_ant.def``)
+                            equals H5
+``base_layers_h5``          this build's own hot-spot ECO (``7_ir``) equals H5,
+                            so the chain up to the antenna ECO rebuilt 1.0
+``base_layers_catches``     ``tests/base_layers/run.sh``: the check fails on two
+                            bad copies of ``8_ant`` and passes the good one
+==========================  =====================================================
+
+The bad copies come from ``tests/base_layers/bad_inputs.py``: one with the
+first logic cell placed in orientation N moved east by one site (0.48 um),
+in the GDS and in the DEF, and one with an ``sg13g2_antennanp`` added at a
+filler's place, in both. On H5 itself the test printed::
+
+  caught moved: FAIL 5 differ from the reference: layer 1/0, layer 14/0, layer 5/0, layer 6/0, instance list
+  caught diode: FAIL 4 differ from the reference: layer 1/0, layer 6/0, layer 99/31, instance list
+  good input: BASE LAYERS PASS 9 layers and 202763 instances equal the reference
+
+Stricter antenna probe
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/antenna_strict.sh GDS TOPCELL OUT [THREADS]`` derives a deck from
+the kit's antenna deck that credits a net's diode only on the layers that
+already join it (``runs/antenna_strict.rst``) and runs it with KLayout. The
+derived deck reports every gate from ``REPORT_FRACTION`` (0.5) of the kit's
+limits up, so that the script can list the ten highest gates by their share
+of a limit, and every gate above 90%. It fails on any gate at or over a
+limit (cumulative metal ratio 200, cumulative via ratio 20), on a gate that
+the deck marks under any other rule, on a value it cannot parse, and when
+the deck or its report cannot be read. In ``make signoff`` it runs on the
+released partition (``antenna_strict_vote_ir``, ``8_ant.gds``) and on the
+top's GDS with that partition (``antenna_strict_top_ir``, the top's
+``7_ir.gds``), which must pass, and on this build's hot-spot ECO before the
+antenna ECO (``antenna_strict_catches_h5``, ``7_ir.gds``), where it must
+fail: that step passes only when the probe prints a ``FAIL`` line and exits
+with an error.
+
 Scan shift simulation
 ---------------------
 

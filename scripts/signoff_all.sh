@@ -3,7 +3,8 @@
 # Every step runs even when an earlier one fails; the summary lists each
 # verdict and the script fails unless all of them pass. With PART=vote,
 # vote_ir, top or top_ir (the _ir parts judge the hot-spot ECO's layouts) it
-# runs one level's sign-off alone and keeps its lines for the last part,
+# runs one level's sign-off alone (antenna_vote and antenna_top the checks
+# of the antenna ECO) and keeps its lines for the last part,
 # PART=own, which runs the own checks and the summary, so that the
 # partition's sign-off can run while the top is built. RELEASE=1 runs each
 # whole sign-off with the release bars (--release) in place of --record, on
@@ -80,6 +81,22 @@ own_step() {
   fi
 }
 
+# A check run on a bad input: passes when the check fails with a verdict
+# line of its own (any FAIL line) and never prints its pass line
+expect_fail() {
+  local pass_line=$1
+  shift
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  printf '%s\n' "$output"
+  if [[ $status == 0 ]] || grep -q "^$pass_line" <<< "$output" || ! grep -q '^FAIL' <<< "$output"; then
+    echo "EXPECTED FAIL MISSING: the check did not fail on the bad input"
+    return 1
+  fi
+  echo "CAUGHT: the check failed on the bad input, as it must"
+}
+
 # A step's own result line, under its verdict
 result_line() {
   local name=$1 pattern=$2 suffix=$3
@@ -126,13 +143,44 @@ if [[ $PART == all || $PART == top_ir ]]; then
   [[ $PART == top_ir ]] && keep_part top_ir
 fi
 
-# Lines of the levels' parts
+# Checks of the antenna ECO on the partition (make vote-ir), beside the
+# sign-off runs
+if [[ $PART == all || $PART == antenna_vote ]]; then
+  # The antenna ECO (8_ant) is metal only: its base layers and placed
+  # instances equal those of H5 as release 1.0 builds it, and so do the
+  # hot-spot ECO's own (7_ir), which this build makes again. The check
+  # must catch a cell moved by one site and an added diode.
+  own_step base_layers "$PYTHON_EXE" scripts/base_layers.py check "$BUILD/lde_vote/8_ant.gds" \
+    "$BUILD/lde_vote/8_ant.def" lde_vote runs/base_layers_h5.json
+  own_step base_layers_h5 "$PYTHON_EXE" scripts/base_layers.py check "$BUILD/lde_vote/7_ir.gds" \
+    "$BUILD/lde_vote/7_ir.def" lde_vote runs/base_layers_h5.json
+  own_step base_layers_catches tests/base_layers/run.sh "$BUILD/lde_vote/8_ant.gds" "$BUILD/lde_vote/8_ant.def" \
+    lde_vote runs/base_layers_h5.json "$BUILD/own/base_layers_test"
+  # The stricter antenna probe passes the released partition and still
+  # marks the hot-spot ECO's layout before the antenna ECO.
+  own_step antenna_strict_vote_ir scripts/antenna_strict.sh "$BUILD/lde_vote/8_ant.gds" lde_vote \
+    "$BUILD/own/antenna_strict_vote_ir" "$THREADS"
+  own_step antenna_strict_catches_h5 expect_fail "ANTENNA STRICT PASS" scripts/antenna_strict.sh \
+    "$BUILD/lde_vote/7_ir.gds" lde_vote "$BUILD/own/antenna_strict_h5" "$THREADS"
+  [[ $PART == antenna_vote ]] && keep_part antenna_vote
+fi
+
+# The stricter antenna probe on the top's GDS with the released partition
+# (make top-ir), beside the top's sign-off
+if [[ $PART == all || $PART == antenna_top ]]; then
+  own_step antenna_strict_top_ir scripts/antenna_strict.sh "$BUILD/lde_top/7_ir.gds" lde_top \
+    "$BUILD/own/antenna_strict_top_ir" "$THREADS"
+  [[ $PART == antenna_top ]] && keep_part antenna_top
+fi
+
+# Lines of the levels' parts; indented lines are results under a verdict
 if [[ $PART == own ]]; then
-  for level in vote vote_ir top top_ir; do
+  for level in vote vote_ir antenna_vote top top_ir antenna_top; do
     file=$BUILD/signoff/summary_$level.txt
     if [[ -f $file ]]; then
       while IFS= read -r line; do
         summary+=("$line")
+        [[ $line =~ ^[[:space:]] ]] && continue
         [[ $line =~ ^[^[:space:]]+[[:space:]]+(PASS|SIGNOFF\ PASS\ .*)$ ]] || failed=1
       done < "$file"
     else
@@ -159,7 +207,7 @@ own_step mbist_fault tests/mbist_fault/run.sh
 own_step tm2_spacing_top "$PYTHON_EXE" scripts/tm2_spacing.py "$BUILD/lde_top/6_final.gds"
 own_step tm2_spacing_vote "$PYTHON_EXE" scripts/tm2_spacing.py --expect-empty "$BUILD/lde_vote/6_final.gds"
 own_step tm2_spacing_top_ir "$PYTHON_EXE" scripts/tm2_spacing.py "$BUILD/lde_top/7_ir.gds"
-own_step tm2_spacing_vote_ir "$PYTHON_EXE" scripts/tm2_spacing.py --expect-empty "$BUILD/lde_vote/7_ir.gds"
+own_step tm2_spacing_vote_ir "$PYTHON_EXE" scripts/tm2_spacing.py --expect-empty "$BUILD/lde_vote/8_ant.gds"
 own_step measures_vote env LEVEL=lde_vote \
   SPEF_SLOW="$VOTE_RUN/parasitics/slow_1p08V_125C.spef" SPEF_FAST="$VOTE_RUN/parasitics/fast_1p32V_m40C.spef" \
   openroad -no_splash -exit scripts/level_measures.tcl
@@ -174,7 +222,7 @@ for run in lde_vote lde_vote_mbist lde_vote_ir lde_vote_ir_mbist lde_top lde_top
   level=${base%_ir}
   if [[ $level == lde_vote ]]; then scale=1.0; else scale=8.0; fi
   odb=$BUILD/$level/6_final.odb
-  [[ $base == lde_vote_ir ]] && odb=$BUILD/lde_vote/7_ir.odb
+  [[ $base == lde_vote_ir ]] && odb=$BUILD/lde_vote/8_ant.odb
   own_step "ir_map_$run" "$PYTHON_EXE" scripts/ir_map.py --level "$level" --config "signoff/$base.toml" \
     --scale-mv "$scale" --ir "$BUILD/signoff/$run/ir" --odb "$odb" --out "$BUILD/ir_maps/$run"
 done

@@ -37,11 +37,12 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bist_pin_monitor.sv"]
 
-# Views written from the partition's ECO layout, one corner per session
+# Views written from the partition's ECO layout (hot-spot and antenna ECOs,
+# 8_ant), one corner per session
 [[macro]]
 name = "lde_vote"
 lef = "$partition/ir/abstract/lde_vote.lef"
-gds = "$partition/7_ir.gds"
+gds = "$partition/8_ant.gds"
 lib = { slow = "$partition/ir/abstract/lde_vote_slow.lib", typical = "$partition/ir/abstract/lde_vote_typ.lib", fast = "$partition/ir/abstract/lde_vote_fast.lib" }
 report = "$partition_run/report.json"
 

@@ -1,14 +1,16 @@
-# Craton-LDE voting partition after the hot-spot ECO (make vote-ir)
+# Craton-LDE voting partition after the hot-spot ECO and the antenna ECO
+# (make vote-ir), the partition that the release hands off
 include = "signoff/lde_vote.limits.toml"
 design = "designs/lde_vote.json"
 
 [files]
 synth = "build/lde_vote/1_synth.v"
-odb = "$layout/7_ir.odb"
-gds = "$layout/7_ir.gds"
+odb = "$layout/8_ant.odb"
+gds = "$layout/8_ant.gds"
 
-# The ECO adds straps and via stacks to the finished layout and routes again
-# the signal nets in their way, so every cell, pin and the outline stay.
+# The hot-spot ECO adds straps and via stacks to the finished layout and
+# routes again the signal nets in their way, and the antenna ECO routes
+# again the nets of its targets, so every cell, pin and the outline stay.
 # Diodes for the rerouted nets take the places of some fill cells, so the
 # base layers are not kept. TopMetal1 and its vias carry the supply pins,
 # which the top joins.

@@ -273,10 +273,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``.
-By default it hands off what the release signs off: the partition's
-hot-spot ECO (checkpoint ``7_ir``, sign-off run ``lde_vote_ir``), and the
-top's frozen database (``6_final``) with the GDS that merges that ECO
-(``7_ir``, sign-off run ``lde_top_ir``). ``VOTE_FINAL``, ``TOP_FINAL`` and
+By default it hands off what the release signs off: the partition after
+its hot-spot and antenna ECOs (checkpoint ``8_ant``, sign-off run
+``lde_vote_ir``), and the top's frozen database (``6_final``) with the GDS
+that merges that partition (``7_ir``, sign-off run ``lde_top_ir``). It
+refuses a working tree with local changes, so that the manifest's commit is
+the one that built the views. ``VOTE_FINAL``, ``TOP_FINAL`` and
 ``TOP_GDS`` name other checkpoints, and ``VOTE_RUN`` and ``TOP_RUN`` the
 sign-off runs whose reports the manifest looks up, so that ``make handoff
 VOTE_FINAL=6_final VOTE_RUN=lde_vote TOP_GDS=6_final TOP_RUN=lde_top``
@@ -285,7 +287,8 @@ netlists of ``VOTE_FINAL`` and ``TOP_FINAL``, and its summary, also saved as
 ``build/signoff/summary.txt``, carries the simulation's result line. The
 hot-spot ECO keeps every logic cell and connection of the frozen layout;
 its netlist differs only by the antenna diodes of the nets that it routed
-again.
+again. The antenna ECO changes metal only: its netlist, base layers and
+placed instances are those of the hot-spot ECO (``doc/own_checks.rst``).
 
 ===========================  ====================================================
 File                         Contents
@@ -357,8 +360,8 @@ database and GDS with their SHA-256, the sign-off verdict whose report lists tha
 database, the partition views that the top was timed with, the SHA-256 of
 every file and the mean clock arrival at each corner.
 
-Views of the release build
---------------------------
+Views of release 1.0
+--------------------
 
 ``make handoff`` ran at commit ``8974edb`` in the release build's clone, on
 H5 (``lde_vote``: ``7_ir``, SIGNOFF PASS under ``lde_vote_ir``) and on

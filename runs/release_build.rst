@@ -20,24 +20,24 @@ once alone on the 15-core machine, took 5 h 15 min and stopped with exit 2.
 Its logs are not kept in this repository; its figures, as recorded with
 it, against release 1.0's release runs:
 
-==============  ==========================================  ==================================
-Part            Clean build of ``9630a2f``                  Release runs of 1.0 (README)
-==============  ==========================================  ==================================
-``lde_vote``    SIGNOFF PASS, 29 checks; setup +0.031,      the same
-(R8)            hold +0.017 ns, 26.3 mW
-``lde_vote_ir`` SIGNOFF PASS, 30 checks; setup +0.006,      the same
-(H5)            hold +0.034 ns; ``7_ir.odb`` SHA-256
-                ``f1cf816f...``, the hand-off manifest's
-``lde_top``     SIGNOFF FAIL: ``record`` fails on           SIGNOFF PASS; setup +0.123,
-                ``excepted_endpoints`` 8562, recorded       hold +0.040 ns, slew 100 ps,
-                8556; setup +0.191, hold +0.014 ns,         ``clk`` arrival 4.603 ns, 138.6 mW
-                clock-pin slew 137 ps, ``clk`` arrival
-                4.551 ns, 138.4 mW; ``6_final.odb``
-                SHA-256 ``ee30e4a5...``, not the
-                manifest's ``34bc1e65...``
-``lde_top_ir``  SIGNOFF FAIL, the same ``record`` item      SIGNOFF PASS
-own checks      every one passes                            the same
-==============  ==========================================  ==================================
+================  ==========================================  ==================================
+Part              Clean build of ``9630a2f``                  Release runs of 1.0 (README)
+================  ==========================================  ==================================
+``lde_vote``      SIGNOFF PASS, 29 checks; setup +0.031,      the same
+(R8)              hold +0.017 ns, 26.3 mW
+``lde_vote_ir``   SIGNOFF PASS, 30 checks; setup +0.006,      the same
+(H5)              hold +0.034 ns; ``7_ir.odb`` SHA-256
+                  ``f1cf816f...``, the hand-off manifest's
+``lde_top``       SIGNOFF FAIL: ``record`` fails on           SIGNOFF PASS; setup +0.123,
+                  ``excepted_endpoints`` 8562, recorded       hold +0.040 ns, slew 100 ps,
+                  8556; setup +0.191, hold +0.014 ns,         ``clk`` arrival 4.603 ns, 138.6 mW
+                  clock-pin slew 137 ps, ``clk`` arrival
+                  4.551 ns, 138.4 mW; ``6_final.odb``
+                  SHA-256 ``ee30e4a5...``, not the
+                  manifest's ``34bc1e65...``
+``lde_top_ir``    SIGNOFF FAIL, the same ``record`` item      SIGNOFF PASS
+own checks        every one passes                            the same
+================  ==========================================  ==================================
 
 The partition rebuilds bit for bit; the top does not. Release 1.0's top
 column, its recorded figures in ``runs/signoff.csv`` and its hand-off

@@ -30,19 +30,25 @@ them. Implementation settings belong in `signoff/lde_vote.toml` and
   its own `--out`.
 * `make vote-finish vote-abstract` builds the partition and its timing
   views, `make top-finish` the top, `make vote-ir top-ir` the hot-spot ECO
-  on both finished layouts, `make signoff` all of these and every check,
-  and `make handoff` the views for chip integration.
-* The release run is `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4`: the
-  partition's two sign-offs then run beside the top's build. Its whole
-  sign-off runs write `runs/signoff.csv` (`--record`); commit that file
-  with the run's record.
-* `make signoff RELEASE=1` runs the same parts with the release bars
-  (`signoff run --release`), which compare with the recorded figures and
-  record none. The release runs of 1.0 ran its parts by hand
-  (`RELEASE=1 PART=... scripts/signoff_all.sh`) on copies of the release
-  build's checkpoints.
+  (`7_ir`) and the antenna ECO (`8_ant`) on the finished partition, its
+  views and the top's GDS with it, `make signoff` all of these and every
+  check, and `make handoff` the views for chip integration.
+* The release build is one `make -j 4 signoff THREADS=8
+  VOTE_SIGNOFF_JOBS=4 RELEASE=1` in a clean clone with an
+  empty `build/`, started early in a session: the partition's two
+  sign-offs and the antenna checks then run beside the top's build.
+  `RELEASE=1` judges with the release bars (`signoff run --release`), which
+  compare with the figures in `runs/signoff.csv`, so those must come from
+  layouts that the same commit builds.
+* Without `RELEASE=1` the whole sign-off runs write `runs/signoff.csv`
+  (`--record`); commit that file with the run's record. `make handoff`
+  refuses a working tree with local changes.
 * `scripts/antenna_strict.sh GDS TOPCELL OUT` runs the kit's antenna deck
-  made stricter (a diode counts only on the layers that join it); it is not
-  part of `make signoff`.
+  made stricter (a diode counts only on the layers that join it) and lists
+  the ten highest gates; `make signoff` runs it on the released partition
+  and top, and on the hot-spot ECO, where it must fail.
+  `scripts/antenna_gate_pins.py` names the pin of each gate that it lists,
+  from the layout, and `scripts/base_layers.py` compares a layout's base
+  layers and placed instances with a stored digest.
 * A run that decided something gets a record in `runs/` and a row in
   `runs/runs.rst`.

@@ -25,6 +25,10 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $decks/antenna.drc ]] || { echo "FAIL no antenna deck in $decks"; exit 1; }
 [[ -f $decks/sg13g2_tech_default.json ]] || { echo "FAIL no rule values in $decks"; exit 1; }
 [[ -f $gds ]] || { echo "FAIL $gds is missing"; exit 1; }
+# KLayout places a relative report path beside the layout, so both are made
+# absolute.
+gds=$(realpath "$gds")
+out=$(realpath -m "$out")
 [[ $fraction =~ ^0\.[0-9]+$|^1(\.0*)?$ ]] || { echo "FAIL REPORT_FRACTION $fraction is not in (0, 1]"; exit 1; }
 mkdir -p "$out"
 

@@ -6,19 +6,19 @@ lde_top,bench_mbist_start_ns,9746
 lde_top,bench_record_cycles,15
 lde_top,bench_virus_end_ns,439822
 lde_top,bench_virus_start_ns,9746
-lde_top,cell_area_um2,519829
+lde_top,cell_area_um2,518664
 lde_top,core_area_um2,8.49648e+06
 lde_top,die_area_um2,8.63041e+06
-lde_top,excepted_endpoints,8556
+lde_top,excepted_endpoints,8562
 lde_top,exceptions,12
-lde_top,hold_slack_ns,0.040396
+lde_top,hold_slack_ns,0.013673
 lde_top,max_delays_ns,8.47
 lde_top,period_ns,8.47
-lde_top,power_mw,138.599
-lde_top,setup_slack_ns,0.122721
+lde_top,power_mw,138.437
+lde_top,setup_slack_ns,0.191354
 lde_top,synth_cells,17448
-lde_top,timed_endpoints,38722
-lde_top,wire_length_um,2.37512e+06
+lde_top,timed_endpoints,38725
+lde_top,wire_length_um,2.37371e+06
 lde_top_ir,bench_cycles_per_kpixel,3747.2
 lde_top_ir,bench_flush_readout_cycles,4729
 lde_top_ir,bench_mbist_end_ns,134780
@@ -26,19 +26,19 @@ lde_top_ir,bench_mbist_start_ns,9746
 lde_top_ir,bench_record_cycles,15
 lde_top_ir,bench_virus_end_ns,439822
 lde_top_ir,bench_virus_start_ns,9746
-lde_top_ir,cell_area_um2,519829
+lde_top_ir,cell_area_um2,518664
 lde_top_ir,core_area_um2,8.49648e+06
 lde_top_ir,die_area_um2,8.63041e+06
-lde_top_ir,excepted_endpoints,8556
+lde_top_ir,excepted_endpoints,8562
 lde_top_ir,exceptions,12
-lde_top_ir,hold_slack_ns,0.040396
+lde_top_ir,hold_slack_ns,0.013673
 lde_top_ir,max_delays_ns,8.47
 lde_top_ir,period_ns,8.47
-lde_top_ir,power_mw,138.599
-lde_top_ir,setup_slack_ns,0.122721
+lde_top_ir,power_mw,138.437
+lde_top_ir,setup_slack_ns,0.191354
 lde_top_ir,synth_cells,17448
-lde_top_ir,timed_endpoints,38722
-lde_top_ir,wire_length_um,2.37512e+06
+lde_top_ir,timed_endpoints,38725
+lde_top_ir,wire_length_um,2.37371e+06
 lde_vote,bench_workload_end_ns,420747
 lde_vote,bench_workload_start_ns,4429.8
 lde_vote,cell_area_um2,554098
@@ -61,11 +61,11 @@ lde_vote_ir,core_area_um2,1.538e+06
 lde_vote_ir,die_area_um2,1.57744e+06
 lde_vote_ir,excepted_endpoints,7574
 lde_vote_ir,exceptions,8
-lde_vote_ir,hold_slack_ns,0.033859
+lde_vote_ir,hold_slack_ns,0.034664
 lde_vote_ir,max_delays_ns,3.97
 lde_vote_ir,period_ns,8.47
-lde_vote_ir,power_mw,26.3964
-lde_vote_ir,setup_slack_ns,0.00587
+lde_vote_ir,power_mw,26.3989
+lde_vote_ir,setup_slack_ns,0.001576
 lde_vote_ir,synth_cells,26147
 lde_vote_ir,timed_endpoints,35895
-lde_vote_ir,wire_length_um,1.83334e+06
+lde_vote_ir,wire_length_um,1.83358e+06

@@ -393,3 +393,44 @@ A probe after the release runs, the kit's antenna deck made stricter
 (``runs/antenna_strict.rst``), marks one gate inside bank 3's SRAM in every
 partition at a ratio of 256.4 and one logic gate of H5 at 200.3. Sign-off
 and the kit's own deck pass both. They are not fixed in this release.
+
+Release 1.1 development runs (A7, T16, H7)
+------------------------------------------
+
+Release 1.1 adds the antenna ECO (``runs/antenna_strict.rst``). Before its
+one clean ``make signoff``, its layouts were built in a development clone by
+the project's make targets at 8 threads, on copies of release 1.0's
+partition checkpoints up to H5 (``7_ir.odb`` SHA-256 ``f1cf816f...``, the
+clean build's), and signed off with ``--record`` so that the release runs
+have figures of these layouts to compare with:
+
+* A7: ``make vote-ir THREADS=8`` with the files of ``766cb6f``: the antenna
+  ECO, its GDS and its views. Signed off whole as ``lde_vote_ir``: SIGNOFF
+  PASS, 29 checks, ``record`` not applicable while recording.
+* T16: ``make top-finish THREADS=8`` with the files of ``9630a2f`` (no top
+  input has changed since), from synthesis, with R8's final views.
+  Synthesis, floorplan, grid and placement wrote the same databases as
+  release 1.0's T14, byte for byte; the tree stage differs from T14's,
+  which release 1.0 built from R7's views. T16's tree stage run again from
+  the same placement wrote the same database. T16's ``6_final.odb`` has
+  SHA-256 ``aa3cf68c...``; the clean build of ``9630a2f`` wrote
+  ``ee30e4a5...``, yet gave the same sign-off figures as far as they were
+  recorded (setup +0.191 ns, hold +0.014 ns, 8,562 excepted endpoints,
+  138.4 mW). Where the two databases part was not found.
+* H7: ``make top-ir`` with the files of ``766cb6f``: T16's GDS with A7.
+
+The whole ``lde_top`` run of T16 ran ``lvs`` before the partition's run was
+in place: R8's 1.0 release run (R8 is bit for bit the same) was copied into
+the clone after the run had started, so ``lvs`` found nothing showing the
+partition clean. ``lde_top`` and ``lde_top_ir`` renewed their recorded
+figures with ``--only size,placement,routing,slack,exceptions,sdc,
+constrained,power --record`` (and ``power,ir`` again for ``lde_top_ir``
+once A7's run existed); every check in those runs passed. The stricter
+antenna probe passed A7 (highest 89.3%) and H7's top GDS (highest 98.8%,
+a gate of the top's own, none at a limit), and the base-layer check passed
+A7 and caught both bad inputs, as parts ``antenna_vote`` and
+``antenna_top`` of ``scripts/signoff_all.sh``. The worst paths of the three
+runs are in ``runs/dev_1_1/worst_paths.txt``. The thinnest margins: A7's
+setup +0.0016 ns (``u_rho.issue_phase`` to ``u_rho.product_y[20]``, whose
+last gate drives 132 fF), and T16's hold +0.0137 ns at the fast corner
+(``u_line_buf.read_data[3]`` to the line buffer SRAM's ``B_DIN[19]``).

@@ -91,6 +91,22 @@ T15    lde_top   release    4d6b2ca     +0.123    n/a       +0.040     n/a      
                  sign-off
 H6     lde_top   release    4d6b2ca     +0.123    n/a       +0.040     n/a       0        519,829          release_build.rst
                  sign-off
+A1     lde_vote  antenna    after       n/a       n/a       n/a        n/a       n/a      554,120          antenna_strict.rst
+                 ECO trial  689c016
+A2-A6  lde_vote  antenna    after       n/a       n/a       n/a        n/a       n/a      554,120          antenna_strict.rst
+                 ECO        689c016
+                 trials
+A7     lde_vote  antenna    766cb6f     +0.002    0.000     +0.035     n/a       0        554,120          antenna_strict.rst
+                 ECO,
+                 sign-off
+T16    lde_top   top from   9630a2f     +0.191    n/a       +0.014     n/a       not run  518,664          release_build.rst
+                 synthesis  (flow)
+                 with R8's
+                 views,
+                 sign-off
+H7     lde_top   T16 with   766cb6f     +0.191    n/a       +0.014     n/a       not run  518,664          release_build.rst
+                 A7,
+                 sign-off
 H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
                  ECO,
                  sign-off
@@ -132,6 +148,10 @@ Other records:
 * ``hold_reset_top.rst``: the fix stage's parasitics and port references
   matched to sign-off, its hold margin, the top's reset trees and the
   flow's scan constraints, runs T12 and T13.
+* ``antenna_strict.rst``: the stricter antenna probe, the gates of H5 above
+  90% of a limit named from the layout, and the antenna ECO, trials A1 to
+  A7 (``runs/a7`` holds A7's report excerpt, the probe's lists and jumper
+  pictures).
 * ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
   (run H1 on R5, run H5 on R8) and the top with its views (run H2 on T10,
   run H6 on T15), with the drop maps before and after.

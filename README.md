@@ -12,7 +12,7 @@ the top (`lde_top`) sends the 16 strongest lines east. An AXI4-Lite port
 loads the weights, thresholds and angle tables, and a memory BIST
 controller tests all 17 SRAMs, started over AXI4-Lite or JTAG.
 
-![lde_top routed, run T15 of the release build: the west zone with the line buffer, then the four partitions](runs/lde_top_routed_t15.png)
+![lde_top routed, run T16 (the top that the 1.1 flow builds, before the partition's ECOs are merged into its GDS): the west zone with the line buffer, then the four partitions](runs/lde_top_routed_t16.png)
 
 The documents are the specification (`doc/spec.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes
@@ -21,49 +21,50 @@ the project's own checks after layout (`doc/own_checks.rst`) and the design
 review (`doc/design_review.rst`). Every run is listed in `runs/runs.rst`,
 with a record of each run that decided something.
 
-## Status: release 1.0
+## Status: release 1.1 in progress
 
-Both levels are signed off. The release runs judged the layouts of the
-release build (partition R8, top T15, and the hot-spot ECO on them, H5 and
-H6) with `signoff run --release`, and every one gave **SIGNOFF PASS**:
+Release 1.0 was signed off in its release runs (`runs/release_build.rst`),
+but its top, T15, does not rebuild from its commit: a clean `make
+signoff` of `9630a2f` rebuilt the partition bit for bit and made another
+top, whose `record` check failed. Release 1.0's top figures and its
+hand-off manifest describe a database that no commit builds.
 
-| Run | Layout | Commit | Verdict |
+Release 1.1 adds a metal-only antenna ECO to the partition, with the checks
+that judge it, and is to be built by one `make -j 4 signoff THREADS=8
+VOTE_SIGNOFF_JOBS=4 RELEASE=1` in a clean clone at one commit, from which
+every figure, record and manifest of the release comes. That build has not
+run yet. What ran instead, in a development clone at the flow of the
+commits named, on copies of release 1.0's partition checkpoints up to H5
+(which a clean build of `9630a2f` made again bit for bit):
+
+| Run | Layout | Flow commit | Result |
 |---|---|---|---|
-| `lde_vote` | R8, the frozen flow's partition | `b9a5a84` | SIGNOFF PASS, 29 checks, release bars |
-| `lde_vote_ir` | H5, R8 with the hot-spot ECO | `b9a5a84` | SIGNOFF PASS, 30 checks, release bars |
-| `lde_top` | T15 with R8 | `4d6b2ca` | SIGNOFF PASS, 30 checks, release bars |
-| `lde_top_ir` | H6, T15 with H5 (handed off) | `4d6b2ca` | SIGNOFF PASS, 30 checks, release bars |
-| own checks | H5 and T15 | `c808f32` | every check passes |
+| A7 | `8_ant`: H5 with the antenna ECO, `make vote-ir THREADS=8` | `766cb6f` | accepted by the stage; strict probe: no gate above 90% (highest 89.3%); base layers and instances equal H5 |
+| T16 | the top, `make top-finish THREADS=8` from its synthesis with R8's final views | `9630a2f` (unchanged since) | `6_final.odb` SHA-256 `aa3cf68c...`, not the `ee30e4a5...` of the clean build of `9630a2f`; its sign-off figures equal that build's (below) |
+| H7 | T16's GDS with A7 (`make top-ir`) | `766cb6f` | merged GDS; strict probe on it: no gate at a limit; highest 98.8%, a gate of the top's own; 23 of the top's own gates above 90%, none of the partition's |
+| `lde_vote_ir` | A7, `signoff run --record` | `766cb6f` | SIGNOFF PASS, 29 checks (`record` not applicable while recording) |
+| `lde_top` | T16, `signoff run --record` | `766cb6f` | whole run: every check that had ended passed but `lvs`, which ran before the partition's run was in place (R8's 1.0 release run, copied in later; R8 is bit for bit the same) and so found nothing showing the partition clean; its DRC had not ended when this was written. The checks behind the recorded figures ran again with `--only ... --record` and all passed |
+| `lde_top_ir` | H7 with A7's views, `signoff run --record` | `766cb6f` | not a whole run: the checks behind the recorded figures (size, placement, routing, slack, exceptions, constrained, sdc, then power and ir) all pass; lvs, levels and the rest wait for the release build |
 
-The layouts themselves were built by the project's make targets in one
-clean clone over two sessions, not by one uninterrupted `make signoff`; the
-release build record (`runs/release_build.rst`) lists each step, its
-commit and its time. The figures below come from the release runs
-(`runs/release_signoff.txt`) and their own-check part.
+`runs/signoff.csv` holds the figures that these runs recorded, for the
+release runs to compare with. `lde_vote` (R8) keeps release 1.0's, since
+R8 rebuilds bit for bit. The figures below come from these development runs
+(their reports in the development clone; excerpts in `runs/dev_1_1/` and
+`runs/a7/`), not from a release build.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured in the development runs | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns (H5 +0.006 ns); `lde_top` +0.123 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or more | `lde_vote` +0.017 ns (H5 +0.034 ns); `lde_top` +0.040 ns | sign-off `slack` |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | `lde_vote` 0.154 ns (H5 0.153 ns); `lde_top` 0.224 ns | sign-off `clocks` |
-| Clock-pin slew, typical corner | 150 ps | `lde_vote` 62 ps; `lde_top` 100 ps | sign-off `clocks` |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | `lde_vote` 0.085% (1.026 mV), H5 0.076% (0.913 mV); `lde_top` 0.437% (5.245 mV) with each partition at 26.4 mW; worst bank 0.46% (5.57 mV, top and H5 added) | sign-off `ir` |
-| Static IR drop, MBIST on all macros | as above | `lde_vote` 0.083% (0.992 mV, 22.4 mW), H5 0.076% (0.911 mV); `lde_top` 0.412% (4.94 mV, 126.9 mW) | sign-off `ir`, MBIST workload |
-| Power, virus frame | none | `lde_vote` 26.3 mW (8.7 mW of it in the clock); `lde_top` 138.6 mW with the partitions (18.5 mW of it in the top's clock) | sign-off `power` |
-| Routing, antennas, electrical limits | clean | clean in all four runs | sign-off |
-| DRC and LVS of the kit's decks | clean | clean in all four runs (DRC with the main rules, as a release of over 10,000 cells runs it; R8 and H5 also passed the extra rules in their earlier whole runs) | sign-off `drc`, `lvs` |
-| Gate-level runs, equivalence, RTL match, crossings | pass | pass in all four runs | sign-off |
-| Throughput, virus frame | at most 4,100 cycles per 1000 pixels | 3,747 | sign-off `goals` |
-| `lde_vote` cells | ceiling 29,000 (estimate 14,500) | 26,147 after synthesis | sign-off `size` |
-| `lde_top` own cells | ceiling 32,000 (estimate 16,000) | 17,448 after synthesis | sign-off `size` |
-| Outline | `lde_vote` at most 1,578,000 um2, `lde_top` at most 8,631,000 um2 | 1,577,439 um2 (1.656 x 0.953 mm); 8,630,414 um2 (7.713 x 1.119 mm) | sign-off `goals` |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (one excluded arm in `lde_vote`) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | `lde_vote` 30 of 30, 18 of 20; `lde_top` 28 of 30, 19 of 20 | sign-off `mutants` |
-| Flat timing of both levels | no violation | H5 in T15 passes in every mode and corner (setup +0.006 ns, hold +0.032 ns, shift setup +3.275 ns) | `scripts/flat_timing.sh` |
-| Scan shift through every chain | every bit arrives | every chain shifts its length (1,898 in the partition, 2,397 to 2,401 at the top) | `tests/scan_shift` |
-| MBIST on the final netlists | passes on all 17 macros | passes on H5's and T15's netlists, `done` 14,458 cycles after the request | `tests/netlist_mbist` |
-| TopMetal2 wide-line spacing | 5 um over 50 um runs | no violation in the R8, H5, T15 and H6 GDS | `scripts/tm2_spacing.py` |
-| No unknown control output after reset | none | none, RTL and synthesized netlists | `tests/xprop` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote_ir` (A7) +0.002 ns; `lde_top` (T16) and `lde_top_ir` (H7) +0.191 ns; `lde_vote` (R8) +0.031 ns from 1.0 | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or more | A7 +0.035 ns; T16 and H7 +0.014 ns (an SRAM data pin of the line buffer, `runs/dev_1_1/worst_paths.txt`); R8 +0.017 ns | sign-off `slack` |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | A7 0.154 ns; T16 passes sign-off's `clocks` (33 of 33 items), its figure comes with the whole run | sign-off `clocks` |
+| Clock-pin slew, typical corner | 150 ps | A7 62 ps; T16 passes `clocks` (the clean build of `9630a2f`, whose other figures T16 matches, gave 137 ps) | sign-off `clocks` |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | A7 0.076% (0.913 mV); H7 0.435% (5.221 mV) with each partition at 26.4 mW | sign-off `ir` |
+| Power, virus frame | none | A7 26.4 mW (8.7 mW of it in the clock); T16 and H7 138.4 mW with the partitions (18.4 mW of it in the top's clock) | sign-off `power` |
+| Antenna, kit's deck and router | clean | A7: router and sign-off `antenna` clean, kit's DRC deck clean | sign-off |
+| Antenna, stricter probe | no gate at a limit; the ECO's aim 90% | A7: highest 89.3%; H7: highest 98.8% (a top gate), none at a limit | `scripts/antenna_strict.sh` |
+| Base layers and placed instances of the released partition | equal H5's | equal, 9 layers and 202,763 instances | `scripts/base_layers.py` |
+| DRC and LVS of the kit's decks | clean | A7 clean; T16 and H7 not yet judged whole | sign-off `drc`, `lvs` |
+| Throughput, cell counts, outline, coverage, mutants | as in 1.0 | unchanged: the RTL, benches and floorplans are 1.0's | sign-off |
 
 ## RTL freeze
 
@@ -107,27 +108,51 @@ Closed:
 * Each partition stage writes its slack under sign-off's `func` and
   `shift` beside the flow's, and `scripts/stage_slack.sh` does so for the
   top's saved stages.
+* The antenna ECO (`flow/eco_antenna.tcl`, `make vote-ir`, checkpoint
+  `8_ant`): the 17 gates that the stricter probe put above 90% of a limit
+  on H5, among them bank 3's `A_BIST_ADDR[8]` at 256.4 and `_34237_/A1`
+  at 200.3, each named from the layout, and every other gate on their 15
+  nets, rise to the layer where their driver joins within a few um of the
+  pin; no cell, base layer or placed instance changes, and the LEF stays as
+  it was (run A7, `runs/antenna_strict.rst`).
+* In `make signoff`: the base-layer check of the released partition against
+  H5's digest (and of this build's H5), seen to fail on a cell moved by one
+  site and on an added diode; the stricter antenna probe on the released
+  partition and top, failing at a limit, and seen to fail on H5.
+* `make handoff` refuses a working tree with local changes.
 
 Open:
 
-* An antenna probe with the kit's deck made stricter
-  (`scripts/antenna_strict.sh`) marks one gate inside bank 3's SRAM in
-  every partition at a ratio of 256.4 against 200, most likely on the
-  bank's `A_BIST_ADDR[8]` net, whose 180 um of Metal2 reach the macro
-  without a diode, and one logic gate of H5 at 200.3. Sign-off and the
-  kit's own deck pass both, and they are not fixed in this release. The
-  fix is a diode beside that pin in the partition's ECO, followed by the
-  partition's views and both levels' sign-off (`runs/antenna_strict.rst`).
+* Release 1.1 itself: one clean `make -j 4 signoff THREADS=8
+  VOTE_SIGNOFF_JOBS=4 RELEASE=1` of the 1.1 commit, started early in a
+  session (5 h 15 min for 1.0's flow, plus the antenna ECO and its checks
+  beside the top's build), `make handoff` from it with a clean tree, and
+  the release record, README figures and worst paths from it. Until then
+  the figures above are development runs'.
+* The top's database is not shown to rebuild bit for bit: T16 here and
+  the clean build of `9630a2f` ran the same flow on the same inputs and
+  wrote top databases with different SHA-256 (`aa3cf68c...` and
+  `ee30e4a5...`), while their sign-off figures agree as far as the clean
+  build's were recorded (setup +0.191 ns, hold +0.014 ns, 8,562 excepted
+  endpoints, 138.4 mW) and T16's tree stage, run twice, wrote the same
+  database. Where the two part was not found. The release runs' `record`
+  check compares with T16's figures, so a build that parts from T16 in a
+  counted figure fails there.
+* The top's own gates: on release 1.0's top 28 lie above 90% of an antenna
+  limit in the stricter probe (highest 99.0%), none at it; the antenna ECO
+  covers the partition only (`runs/antenna_strict.rst`).
 
 Weaknesses and items not checked:
 
 * The top's DRC ran the kit's main rules only, as a release of over 10,000
   cells does; its extra rule groups ran over five hours on T6. Density was
   not checked at either level, and no metal fill is drawn.
-* The release build ran as several make targets over two sessions, and T15
+* Release 1.0 was built as several make targets over two sessions, and T15
   was timed in its ECO and fix stages with partition views up to 1.9 ps off
-  the final ones (release build record). The release runs ran the sign-off
-  parts by hand on copies of its checkpoints, not through `make signoff`.
+  the final ones (release build record), which is why it does not rebuild.
+* The antenna ECO's targets are named in its settings from H5's probe; a
+  change that moves the routing upstream needs the probe and the list
+  again. Its setup margin on the flow's extraction is +0.002 ns (slow).
 * The hot-spot ECO's last windows came from trials on R7, and the peak has
   moved to a row of the band that a wider window (H4) could only reach by
   breaking hold.
@@ -163,18 +188,22 @@ hot-spot sign-off configurations equal the frozen ones outside the ECO's
 keys.
 
 Other targets: `make vote-finish` and `make top-finish` build each level to
-GDS, and `make vote-ir` and `make top-ir` run the hot-spot ECO on the
-finished layouts. `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4`
-rebuilds both levels and the ECO, runs the sign-off command on the
-partition's frozen and ECO layouts while the top is built, then on the
+GDS, and `make vote-ir` and `make top-ir` run the hot-spot ECO and the
+antenna ECO on the finished partition and merge it into the top's GDS.
+`make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4` rebuilds both levels and
+the ECOs, runs the sign-off command on the partition's frozen and ECO
+layouts and the antenna ECO's checks while the top is built, then on the
 top's, with the MBIST power runs and every own check, and writes
 `build/signoff/summary.txt` (`scripts/signoff_all.sh`); with `RELEASE=1`
 each whole sign-off runs with the release bars against the recorded
 figures. `scripts/antenna_strict.sh` runs the stricter antenna deck on a
-GDS, and `scripts/release_figures.py` tabulates runs' main figures from
-their reports. `make handoff`
-writes GDS, LEF, netlist, Liberty and SPEF at three corners and SDC for
-every mode and corner of both levels to `build/handoff/`, with a manifest,
-by default from the hot-spot ECO's layouts (`doc/integration.rst`).
+GDS, `scripts/antenna_gate_pins.py` names the pins of the gates that it
+lists, `scripts/base_layers.py` compares a layout's base layers and placed
+instances with a stored digest, and `scripts/release_figures.py` tabulates
+runs' main figures from their reports. `make handoff` writes GDS, LEF,
+netlist, Liberty and SPEF at three corners and SDC for every mode and
+corner of both levels to `build/handoff/`, with a manifest, by default
+from the released layouts, and refuses a working tree with local changes
+(`doc/integration.rst`).
 Checkpoints go to `build/<level>/`, and a stage reruns only when the
 contents of its inputs change (`DEVELOPERS.md`).

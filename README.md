@@ -163,8 +163,9 @@ Weaknesses and items not checked:
   partition bench had wrong (`pix_valid` is held low from time 0).
 * The partition is 80% over its cell estimate and its outline is larger
   than planned (`runs/synthesis_lanes.rst`).
-* `.ci/run` passed in 677 s on a clean clone of `f42d2a4` with an empty
-  `HOME`, with no other run on the machine.
+* `.ci/run` passed in 678 s on a clean clone of `26e26d7` with an empty
+  `HOME`, beside a sign-off run on the machine; the commits after it change
+  documents and records only.
 
 ## Building and testing
 

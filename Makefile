@@ -28,7 +28,7 @@ FORCE:
 .PHONY: FORCE all vote top signoff signoff-vote signoff-vote-ir signoff-antenna-vote signoff-top signoff-top-ir signoff-antenna-top handoff ci ci-layout ci-model ci-bench ci-bench-vote ci-bench-top ci-flow ci-early ci-own \
   vote-synth vote-floorplan vote-pdn vote-place vote-abstract vote-cts vote-grt vote-route vote-eco vote-fix vote-finish \
   vote-check vote-early \
-  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-finish top-check top-early clean-vote clean-top
+  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-antenna top-finish top-check top-early clean-vote clean-top
 
 all: vote top
 vote: vote-finish vote-abstract
@@ -173,6 +173,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-fix: $(TOP)/5_4_fix.odb
+top-antenna: $(TOP)/5_5_ant.odb
 top-finish: $(TOP)/6_final.gds
 
 $(TOP)/cts.stamp: flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(TOP_SETTINGS) FORCE
@@ -211,10 +212,20 @@ $(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(VOTE)/lib.stamp $(TOP)/fix.stamp
 	CHECKPOINT=5_3_eco $(call openroad_stage,lde_top,flow/extract.tcl,extract_eco)
 	$(call openroad_stage,lde_top,flow/eco_fix.tcl,eco_fix)
 
+# Antenna ECO on the fix stage's routes: jumpers in the metal layers for the
+# gates that the stricter antenna probe put near its limit, as the
+# partition's antenna ECO does (flow/lde_top/eco_antenna.tcl). It reads the
+# fix stage's extraction of its last database.
+$(TOP)/eco_antenna.stamp: flow/extract.tcl flow/eco_antenna.tcl flow/antenna_nets.tcl flow/lde_top/eco_antenna.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	@$(stamp)
+
+$(TOP)/5_5_ant.odb: $(TOP)/5_4_fix.odb $(VOTE)/lib.stamp $(TOP)/eco_antenna.stamp
+	ANTENNA_FROM=5_4_fix ANTENNA_TO=5_5_ant $(call openroad_stage,lde_top,flow/eco_antenna.tcl,eco_antenna)
+
 $(TOP)/finish.stamp: flow/finish.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
-$(TOP)/6_final.gds: $(TOP)/5_4_fix.odb $(TOP)/finish.stamp
+$(TOP)/6_final.gds: $(TOP)/5_5_ant.odb $(TOP)/finish.stamp
 	$(call openroad_stage,lde_top,flow/finish.tcl,finish)
 
 top-check: $(TOP)/4_place.odb

@@ -454,8 +454,20 @@ with its clock pin on a tie cell.
 Checks of the antenna ECO
 -------------------------
 
-The antenna ECO (``flow/eco_antenna.tcl``, checkpoint ``8_ant``) may change
-the metal layers only. Two checks judge it in ``make signoff``; they run
+The antenna ECO (``flow/eco_antenna.tcl``) runs at both levels: on the
+finished partition after its hot-spot ECO (checkpoint ``8_ant``), and on
+the top's fix-stage database before finishing (checkpoint ``5_5_ant``,
+settings ``flow/lde_top/eco_antenna.tcl``). The stage itself fails when a
+target's gate keeps more than its settings' metal below the jumper layer,
+when the detailed router leaves a violation, when the router's own antenna
+check finds one, when an instance placed before changes or goes, when a new
+instance is anything but a diode of the diode rounds that only the top's
+settings allow, and when a negative slack of the flow's extraction gets
+worse. The top's GDS is then judged by the stricter probe below
+(``antenna_strict_top_ir``); the base-layer check is the partition's only,
+since the top's fix stage before it adds and moves cells.
+
+The partition's antenna ECO may change the metal layers only. Two checks judge it in ``make signoff``; they run
 beside the sign-off runs as the parts ``antenna_vote`` and ``antenna_top``
 of ``scripts/signoff_all.sh``.
 

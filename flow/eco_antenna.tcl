@@ -1,4 +1,4 @@
-# Antenna ECO: metal only, on the hot-spot ECO's finished database (7_ir)
+# Antenna ECO: metal only, on a routed database
 #
 # A gate collects the charge of every wire joined to it while a layer is
 # etched, and its net's only diode is its driver's diffusion. Where the
@@ -11,14 +11,21 @@
 # layers: no cell is added, removed, moved or sized, and the stage fails if
 # the placed instances differ in any way afterwards.
 #
-# It writes 8_ant.odb, .def and .v, and extracts 8_ant in a session of its
-# own for the timing check at the end.
+# ANTENNA_FROM names the routed checkpoint (the partition's hot-spot ECO,
+# 7_ir, by default; the top's fix stage, 5_4_fix), whose parasitics its
+# own stage extracted (FROM_slow.spef, FROM_fast.spef), and ANTENNA_TO the
+# checkpoint written (8_ant by default). It writes TO.odb, .def and .v, and
+# extracts TO in a session of its own for the timing check at the end.
 
 source flow/open.tcl
 set ::clock_tree_built 1
-open_checkpoint 7_ir
+set antenna_from [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "7_ir"}]
+set antenna_to [expr {[info exists ::env(ANTENNA_TO)] ? $::env(ANTENNA_TO) : "8_ant"}]
+open_checkpoint $antenna_from
 source flow/$level/eco_antenna.tcl
 file mkdir $out/reports
+set source_def $out/reports/${antenna_from}_antenna_source.def
+write_def $source_def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -119,17 +126,24 @@ proc describe {title} {
   }
 }
 
-# The hot-spot ECO's timing, extracted in its own stage
+# The routed checkpoint's timing, extracted in its own stage
 estimate_parasitics -placement
-read_spef -corner slow $out/7_ir_slow.spef
-read_spef -corner fast $out/7_ir_fast.spef
-set before [report_corners "Hot-spot ECO, extracted"]
+read_spef -corner slow $out/${antenna_from}_slow.spef
+read_spef -corner fast $out/${antenna_from}_fast.spef
+set before [report_corners "$antenna_from, extracted"]
 
 set placed_before [placement_signature]
 describe "Before the antenna ECO"
 
 # Route again
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+# A level that keeps its clock on layers of its own (the top's trunk and
+# tree) gives the global router those layers here too, so that no clock
+# net gets guides elsewhere; only the targets' nets lose their wires.
+if {[info exists clock_routing_layers]} {
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock [join $clock_routing_layers -]
+} else {
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+}
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -431,9 +445,11 @@ foreach inst [$block getInsts] {
   }
 }
 # The router's patches for minimum area are not among a wire's path
-# shapes; the hot-spot ECO's DEF lists them (RECT), and the nets outside
-# the targets keep them as they are.
-set source [open $out/7_ir.def]
+# shapes; the routed checkpoint's DEF lists them (RECT), and the nets
+# outside the targets keep them as they are. The DEF is written at the
+# start of this session, before any edit (on the partition's 7_ir it reads
+# as the hot-spot ECO's own 7_ir.def does, apart from its header).
+set source [open $source_def]
 set in_nets 0
 set patch_count 0
 while {[gets $source line] >= 0} {
@@ -453,9 +469,9 @@ while {[gets $source line] >= 0} {
 }
 close $source
 if {!$patch_count} {
-  error "antenna ECO: no patch found in $out/7_ir.def"
+  error "antenna ECO: no patch found in $source_def"
 }
-note "  $patch_count patches of other nets read from 7_ir.def"
+note "  $patch_count patches of other nets read from [file tail $source_def]"
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -550,11 +566,46 @@ foreach ring $rings {
   note "  $name: ring [dbu $ox0] [dbu $oy0] [dbu $ox1] [dbu $oy1] um on $layers, $count blockages"
 }
 
+# Nets that a level routes whole again with the targets
+# The router's repairs reach nets that the ECO did not touch, the top's
+# clock among them. The top's settings name its trunk's wide nets, which
+# the fix stage routes whole again in each round for the same reason (the
+# router's repairs broke two of them open in T17). Their wires go once the
+# rings are laid, so that the rings keep clear of where they ran.
+set rerouted 0
+if {[info exists antenna_reroute_nets]} {
+  foreach net [$block getNets] {
+    foreach pattern $antenna_reroute_nets {
+      if {[string match $pattern [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        break
+      }
+    }
+  }
+}
+note "  $rerouted more nets routed whole again"
+
 detailed_route -output_drc $out/reports/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# Diode rounds
+# A level whose settings allow them (antenna_diode_rounds) gets the router's
+# own antenna repair on the nets that the router's repairs rerouted, as its
+# fix stage does: diodes beside the gates, and a detailed route of the
+# touched nets. No other cell may be added, moved or changed.
+set diode_round 0
+if {[info exists antenna_diode_rounds]} {
+  while {[check_antennas] && $diode_round < $antenna_diode_rounds} {
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $out/reports/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    incr diode_round
+  }
+}
+note "  $diode_round diode rounds"
 
 describe "After the antenna ECO"
 
@@ -573,9 +624,30 @@ foreach target $targets {
 if {[file exists $out/reports/eco_antenna_drc.rpt] && [file size $out/reports/eco_antenna_drc.rpt] > 0} {
   lappend failures "the detailed router left violations (reports/eco_antenna_drc.rpt)"
 }
-if {[placement_signature] ne $placed_before} {
-  lappend failures "the placed instances changed"
+# Every instance placed before keeps its master, place and state; a new
+# instance may only be a diode of a diode round.
+set kept [dict create]
+foreach line $placed_before {
+  dict set kept [lindex $line 0] $line
 }
+set new_diodes 0
+foreach line [placement_signature] {
+  set name [lindex $line 0]
+  if {[dict exists $kept $name]} {
+    if {[dict get $kept $name] ne $line} {
+      lappend failures "instance $name changed: [dict get $kept $name] -> $line"
+    }
+    dict unset kept $name
+  } elseif {$diode_round > 0 && [lindex $line 1] eq $antenna_diode} {
+    incr new_diodes
+  } else {
+    lappend failures "new instance $line"
+  }
+}
+if {[dict size $kept]} {
+  lappend failures "[dict size $kept] instances removed"
+}
+note "  $new_diodes new diodes"
 if {[check_antennas -report_file $out/reports/eco_antenna_check.rpt]} {
   lappend failures "the router's antenna check finds violations"
 }
@@ -584,15 +656,15 @@ if {[llength $failures]} {
   error "antenna ECO: [join $failures {; }]"
 }
 
-save_checkpoint 8_ant
-write_def $out/8_ant.def
-write_verilog $out/8_ant.v
+save_checkpoint $antenna_to
+write_def $out/$antenna_to.def
+write_verilog $out/$antenna_to.v
 
-# Timing of the result against the hot-spot ECO's, both extracted
-set ::env(CHECKPOINT) 8_ant
+# Timing of the result against the routed checkpoint's, both extracted
+set ::env(CHECKPOINT) $antenna_to
 exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $out/8_ant_slow.spef
-read_spef -corner fast $out/8_ant_fast.spef
+read_spef -corner slow $out/${antenna_to}_slow.spef
+read_spef -corner fast $out/${antenna_to}_fast.spef
 set after [report_corners "Antenna ECO, extracted"]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $out/reports/eco_antenna_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/eco_antenna_hold.txt

@@ -597,3 +597,45 @@ and the commit without local changes, and the top's gives the new clock
 arrival (``clk`` 2.791, 1.813 and 1.248 ns at the slow, typical and fast
 corners; ``runs/release_1_2/handoff.txt``). The checkout's root again held
 an untracked congestion report from the top's ECO stage.
+
+The top's antenna ECO (T19B, T19C)
+----------------------------------
+
+The top now runs the partition's antenna ECO (``flow/eco_antenna.tcl``)
+on its fix stage's routes, before finishing: ``5_4_fix`` to ``5_5_ant``,
+with its own settings (``flow/lde_top/eco_antenna.tcl``). The targets are
+the gates that the stricter probe put at 95% of a limit and above on the
+1.2 build's top GDS, each named from the layout
+(``runs/release_1_2/antenna_strict_top.txt``), with the layer J where its
+driver joins, read by ``scripts/antenna_join_probe.tcl`` on that build's
+``5_4_fix.odb``. Both trials ran the working tree on a copy of that
+database, at seven threads, beside the partition's stages of the next
+build.
+
+T19B had five targets: the line buffer SRAM's ``B_DIN[2]`` (J Metal3),
+``beat_data[12]``'s ``SCD`` (Metal3), ``fanout2448/A`` and ``weight[7]``'s
+``D`` of lane 3 (Metal5), and ``fanout3142/A`` (Metal4). It routed clean
+in 7.5 minutes and failed its own checks
+(``runs/antenna_top/t19b_failure.txt``): the rings did not hold
+``fanout3142``'s net, which runs 750 um on Metal3 to five gates, and two of
+its gates kept 86 um2 joined below Metal4; and the router's repairs, whose
+violations in its first iteration named the trunk's nets and the trees'
+root nets across the die, left ``clk_trunk_2_net`` over the router's own
+antenna limit at two delay cells, where the fix stage had left none.
+
+T19C left ``fanout3142/A`` out (191.3, below the limit), routed the
+trunk's seven nets whole again with the targets, as the fix stage does in
+each round, and allowed the fix stage's diode rounds. It passed every check
+of the stage (``runs/antenna_top/t19c_eco_antenna.txt``): each of the four
+targets keeps 0.8 to 1.1 um2 below its J (38 to 74 um2 before), and the
+four other gates on their nets 0.8 to 1.2 um2, the router ended with no violation, its
+antenna check found none, so no diode round ran, and no instance changed.
+The flow's slack stayed as it was (slow setup +0.138 ns, fast hold
+-0.016 ns under the flow's constraints, before and after; the fix stage's
+own report, under sign-off's functional constraints, reads +0.145 and
++0.038 ns). The non-leaf clock wire on Metal2 and Metal3 moved from 11.15
+to 11.20 mm (``scripts/clock_layers.tcl``). Finished and merged with the
+partition's ``8_ant.gds``, the top's GDS passed the stricter probe with no
+gate at a limit, highest 95.6% (``fanout3142/A``), and 60 polygons above
+90% against 68 (``runs/antenna_top/t19c_antenna_strict_top.txt``). Sign-off
+did not run on T19C; the next clean build runs it.

@@ -154,6 +154,20 @@ T19A   lde_top   T19's      58d8474     n/a       n/a       n/a        n/a      
                  repair
                  with 10%
                  margin
+T19B   lde_top   T19's      3de91f7     n/a       n/a       n/a        n/a       not run  n/a              release_build.rst
+                 fix        and trial
+                 stage,     settings
+                 antenna
+                 ECO, 5
+                 targets
+T19C   lde_top   T19's      the         +0.138    n/a       -0.016     n/a       not run  n/a              release_build.rst
+                 fix        commit      (flow)              (flow,
+                 stage,     after                           fast,
+                 antenna    3de91f7                         as
+                 ECO, 4                                     before)
+                 targets,
+                 trunk
+                 whole
 H1     lde_vote  hot-spot   6e8c17c     +0.054    n/a       +0.047     n/a       0        552,864          hotspot_ir.rst
                  ECO,
                  sign-off

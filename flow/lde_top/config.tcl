@@ -182,4 +182,5 @@ set eco_fix_setup_margin 0.1
 # 0.15 ns. The margin is twice the 19 ps, since the buffers move again in
 # legalization, and a second round repairs what the routes leave short.
 set eco_fix_hold_margin 0.04
-set finish_from 5_4_fix
+# Finishing starts from the antenna ECO on the fix stage's database
+set finish_from 5_5_ant

@@ -1,0 +1,46 @@
+# lde_top: antenna ECO settings
+#
+# The ECO runs on the fix stage's database (5_4_fix) and writes 5_5_ant,
+# which the finishing stage fills and streams.
+#
+# Each target is a gate's pin, named from the layout by
+# scripts/antenna_gate_pins.py, with the layer J on which its net's driver
+# joins it, read by scripts/antenna_join_probe.tcl on the fix stage's
+# database of the 1.2 build (run T19). They are four of the seven gates
+# that the stricter antenna probe (scripts/antenna_strict.sh) put at 95% of
+# its limit of 200 and above on the top's GDS of that build (7_ir): ratio,
+# the layers that carry it, and what the probe read follow the list, with
+# the three left out, which are below the limit.
+set antenna_targets {
+  {{u_line_buf.u_sram.u_macro} B_DIN[2] Metal3}
+  {{beat_data\[12\]$_DFF_PN0_} SCD Metal3}
+  {fanout2448 A Metal5}
+  {{u_conv.g_lane\[3\].u_lane.weight\[7\]$_DFF_PN0_} D Metal5}
+}
+# In the order above: 204.7 (Metal1 and Metal2; 38.1 um2 charging the gate
+# below Metal3), 196.9 (Metal1 and Metal2; 44.3 um2), 194.9 (Metal1 to
+# Metal4; 73.6 um2), 193.8 (Metal1 to Metal4; 44.0 um2). Left out:
+# fanout3142/A at 191.3 (Metal1 to Metal3; 117.3 um2 below Metal4), whose
+# net runs 750 um on Metal3 to five gates: in trial T19B the rings did not
+# hold it, and two of its gates kept 86 um2 joined below Metal4; and
+# _25309_/A_N at 190.9 (80.6 um2) and fanout1066/A at 190.5 (52.4 um2),
+# both joined on TopMetal1, to which no target of either level has had a
+# stack.
+
+# The router's repairs around the new routes reach nets that the ECO did
+# not touch: in T19B its violations to repair named the trunk's nets and
+# the trees' root nets across the die, and clk_trunk_2_net ended over the
+# router's antenna limit at two delay cells. As in the fix stage, the trunk's wide
+# nets are routed whole again, and diode rounds of the router's own repair
+# follow, with the fix stage's diode and number of rounds.
+set antenna_reroute_nets {clk_trunk_*}
+set antenna_diode_rounds $antenna_iterations
+
+# The ring and zone settings are the partition's (flow/lde_vote/eco_antenna.tcl),
+# which routed its 17 targets clean.
+set antenna_zone 2
+set antenna_gate_side_max 10.0
+set antenna_inner 3.6
+set antenna_ring 4.8
+set antenna_keepout 0.6
+set antenna_access 1.5

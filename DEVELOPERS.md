@@ -29,7 +29,9 @@ them. Implementation settings belong in `signoff/lde_vote.toml` and
 * `signoff run --only ...` empties its output folder, so each such run gets
   its own `--out`.
 * `make vote-finish vote-abstract` builds the partition and its timing
-  views, `make top-finish` the top, `make vote-ir top-ir` the hot-spot ECO
+  views, `make top-finish` the top (with its antenna ECO, `make
+  top-antenna`, checkpoint `5_5_ant`, between the fix stage and
+  finishing), `make vote-ir top-ir` the hot-spot ECO
   (`7_ir`) and the antenna ECO (`8_ant`) on the finished partition, its
   views and the top's GDS with it, `make signoff` all of these and every
   check, and `make handoff` the views for chip integration.

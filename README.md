@@ -215,9 +215,13 @@ Open:
   OpenROAD's own check reads that net at 94.5% of the limit, so the
   router's repair, which stops at the limit, left it, and the same repair
   with a 10% margin placed no diode in trial T19A (release record, Release
-  1.2 build). The release needs that gate mended on the top by an ECO on
-  its detailed routes, as the partition's antenna ECO does, and one more
-  clean build.
+  1.2 build). The top now has an antenna ECO on its fix stage's routes
+  (`flow/lde_top/eco_antenna.tcl`, `make top-antenna`, checkpoint
+  `5_5_ant`): in trial T19C on that build's fix database, the gate and
+  three more at 96.9% and above rise to their drivers' layer at the pin,
+  and the merged GDS passed the stricter probe, highest 95.6% (release
+  record, The top's antenna ECO). Sign-off has not run on it; the release
+  needs one more clean build.
 * T17's fix stage stopped twice on two trunk nets left open by the router
   (DRT-0206) until the stage routed the trunk's nets whole; the cause in
   the router was not found.
@@ -292,7 +296,7 @@ hot-spot sign-off configurations equal the frozen ones outside the ECO's
 keys.
 
 Other targets: `make vote-finish` and `make top-finish` build each level to
-GDS, and `make vote-ir` and `make top-ir` run the hot-spot ECO and the
+GDS (the top through its antenna ECO, `make top-antenna`), and `make vote-ir` and `make top-ir` run the hot-spot ECO and the
 antenna ECO on the finished partition and merge it into the top's GDS.
 `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4` rebuilds both levels and
 the ECOs, runs the sign-off command on the partition's frozen and ECO

@@ -384,6 +384,7 @@ ci-own: $(VOTE)/1_synth.v $(TOP)/1_synth.v
 	python3 tests/config_drift.py --self-test
 	python3 tests/config_drift.py
 	tests/clock_breakdown/run.sh
+	tests/antenna_placement/run.sh
 
 clean-vote:
 	rm -rf $(VOTE)

@@ -463,7 +463,12 @@ when the detailed router leaves a violation, when the router's own antenna
 check finds one, when an instance placed before changes or goes, when a new
 instance is anything but a diode of the diode rounds that only the top's
 settings allow, and when a negative slack of the flow's extraction gets
-worse. The top's GDS is then judged by the stricter probe below
+worse. ``tests/antenna_placement/run.sh``, in CI, runs the stage's
+placement check as written in the stage on made-up instance lists: it must
+catch a moved, a resized and a removed instance, a new cell, and a diode
+outside a diode round, and pass a diode of a round; with the diode's master
+test taken out of the check, the test is seen to fail. The top's GDS is
+then judged by the stricter probe below
 (``antenna_strict_top_ir``); the base-layer check is the partition's only,
 since the top's fix stage before it adds and moves cells.
 

@@ -50,9 +50,9 @@ Every budget counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin. Each hand-off SDC names
 the register nearest that mean at its corner as the ``-reference_pin`` of
 its port delays, as sign-off does. For example, at the slow corner of
-the 1.2 build ``clk`` reaches the registers 2.791 ns after the ``clk`` pin,
-so ``pix_data`` must be stable 2.791 + 3.8 = 6.591 ns after a ``clk`` edge
-at the pin, and ``line_valid`` is valid 8.47 + 2.791 - 4.2 = 7.061 ns after
+release 1.2 ``clk`` reaches the registers 2.796 ns after the ``clk`` pin,
+so ``pix_data`` must be stable 2.796 + 3.8 = 6.596 ns after a ``clk`` edge
+at the pin, and ``line_valid`` is valid 8.47 + 2.796 - 4.2 = 7.066 ns after
 it. The chip's tree must bring the neighbours' registers to the same
 arrival as the block's, within its own skew.
 
@@ -102,9 +102,9 @@ group over the west zone.
      - 1.1 typical
      - 1.1 fast
    * - ``clk``
-     - 2.791
-     - 1.813
-     - 1.248
+     - 2.796
+     - 1.817
+     - 1.252
      - 4.551
      - 2.884
      - 1.977
@@ -116,20 +116,20 @@ group over the west zone.
      - 2.620
      - 1.874
    * - ``tck``
-     - 1.417
-     - 0.898
-     - 0.600
+     - 1.415
+     - 0.896
+     - 0.598
      - 1.366
      - 0.858
      - 0.565
 
-These are the figures (``func``) that the hand-off manifests of the 1.2
-build (``58d8474``) and the release 1.1 build give. The 1.2 trunk
-(specification, Clock tree) feeds the partitions' clock pins at 1.05 to
+These are the figures (``func``) that the hand-off manifests of release
+1.2 (its build at ``a66c8a2``) and release 1.1 give. The 1.2 trunk
+(specification, Clock tree) feeds the partitions' clock pins at 1.06 to
 1.11 ns at the slow corner (1.1: 2.89 to 3.02 ns), and brings ``clk`` to
-the top's registers 1.76 ns sooner. The 1.2 build is not released yet
-(one antenna gate of the top stays to be mended), and a release build may
-move these figures by a few picoseconds. The trunk starts at the middle of
+the top's registers 1.76 ns sooner. The first 1.2 build (``58d8474``),
+which was not released, gave 2.791, 1.813 and 1.248 ns for ``clk``. The
+trunk starts at the middle of
 the north edge; T7's trunk, fed from the west end, gave 6.162 ns for
 ``clk`` at the slow corner. The manifest of each hand-off (see Views) gives
 the arrival of the database that is handed off, and it is the figure to
@@ -248,12 +248,12 @@ which is 1.6% at the workload itself. It is shared between the levels,
 because their drops add: 1.0% for ``lde_top`` from the taps to the
 partitions' pins and 0.6% for ``lde_vote`` from its TopMetal1 pins. The
 chip's own drop to the taps comes on top. On the virus frame the top drops
-0.381% (4.570 mV, the 1.2 build; 0.435% in release 1.1), with each
+0.381% (4.570 mV, release 1.2; 0.435% in release 1.1), with each
 partition drawing 26.4 mW,
 and the partition 0.085% (1.026 mV, run R8), or 0.076% (0.913 mV) with the
 hot-spot ECO (run H5). At the worst bank the two add to 5.57 mV (0.46%) on
-VDD in release 1.1. The top draws 131.9 mW on the virus frame in the 1.2
-build (138.4 mW in 1.1), the partitions included.
+VDD in release 1.1. The top draws 131.8 mW on the virus frame in release
+1.2 (138.4 mW in 1.1), the partitions included.
 
 Test
 ----
@@ -383,12 +383,14 @@ every file and the mean clock arrival at each corner.
 Views of the release builds
 ---------------------------
 
-``make handoff`` of the 1.2 build ran at commit ``58d8474`` with a clean
-tree in that build's clone, on the same checkpoints as below, and passed
-every read-back check; each manifest names its passing sign-off run and
-gives the 1.2 clock arrival tabulated under Clocks
-(``runs/release_1_2/handoff.txt``). The 1.2 build is not released: one
-antenna gate of the top stays to be mended.
+``make handoff`` of release 1.2 ran at commit ``a66c8a2`` with a clean
+tree in its build's clone, on the same checkpoints as below (the top's
+``6_final`` now holds its antenna ECO), and passed every read-back check;
+each manifest names its passing sign-off run and gives the 1.2 clock
+arrival tabulated under Clocks (``runs/release_1_2_build2/handoff.txt``).
+The first 1.2 build's hand-off, at ``58d8474``, passed too
+(``runs/release_1_2/handoff.txt``), but that build was not released: one
+antenna gate of its top was over the stricter probe's limit.
 
 ``make handoff`` of release 1.1 ran at commit ``064f0a6`` with a clean tree
 in the release build's clone, on ``8_ant`` (``lde_vote``, SIGNOFF PASS under

@@ -263,3 +263,16 @@ appeared in the run's folder. Its fix stage ended at setup +0.118 ns and hold +0
 on the flow's extraction (T17F: +0.145 and +0.038 ns), with 8.1 mm of the
 clock on Metal2 and Metal3 and no net over 98 um there. The change is not in the flow: it
 came after the 1.2 build had started, and sign-off has not run on T17E.
+
+The 1.2 release build (T20)
+---------------------------
+
+The build that released 1.2 (``a66c8a2``, release record, Release 1.2
+build (R13, T20)) repeats T19 up to the top's ECO stage and adds the top's
+antenna ECO, which routes the trunk's nets whole again. Its clock moved by
+a few picoseconds: ``clk`` 2.796, 1.817 and 1.252 ns at the top's
+registers (slow, typical, fast), the partitions' pins 1.06 to 1.11 ns at
+the slow corner, the trunk stages within 8 ps of T19's, clock power
+11.89 mW with the same split by class, 206 delay cells and 357 hold
+buffers by the same classes (``runs/release_1_2_build2/``). Every target of
+the clock tree is met there.

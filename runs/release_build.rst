@@ -639,3 +639,84 @@ partition's ``8_ant.gds``, the top's GDS passed the stricter probe with no
 gate at a limit, highest 95.6% (``fanout3142/A``), and 60 polygons above
 90% against 68 (``runs/antenna_top/t19c_antenna_strict_top.txt``). Sign-off
 did not run on T19C; the next clean build runs it.
+
+Release 1.2 build (R13, T20)
+----------------------------
+
+The build that releases 1.2 ran in a clean clone with an empty build
+folder and no copied checkpoint, in two make runs in that folder. First
+``make THREADS=8 vote-abstract build/lde_vote/7_ir.gds`` ran at
+``3de91f7``, from 14:26, while the top's antenna ECO was tried (T19B,
+T19C), and was stopped once the partition's views were written (16:05),
+as its hot-spot ECO began. The clone then moved to ``a66c8a2``, which adds
+the top's antenna ECO and changes no input of the partition's stages up to
+its views, and ``make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4
+RELEASE=1`` ran there from 16:05 to 19:24 (3 h 19 min), exit status 0: by their content stamps it
+found the partition's stages up to date and ran everything else. This is
+not one make run from an empty folder, as 1.1's was; the partition's
+databases that the first run wrote equal the 1.2 candidate's bit for bit
+(``6_final.odb`` ``38a46f24...``), and the release run wrote the partition's
+released database again bit for bit (``8_ant.odb`` ``0deb28af...``, 1.1's),
+with the antenna ECO script as changed for the top.
+
+==================  ==============  ===========================================
+Step                Ended           Notes
+==================  ==============  ===========================================
+partition flow      16:04           at ``3de91f7``: synthesis to views in
+                                    1 h 38 min; ECO 53 min
+hot-spot ECO        16:40           from here at ``a66c8a2``
+antenna ECO         16:58           with its views, one corner a session
+partition sign-off  17:38           ``lde_vote`` 16:34, ``lde_vote_ir`` 17:25,
+                                    then the antenna part
+top flow            18:14           floorplan 16:05, tree 16:12, global route
+                                    16:14, detailed route 16:37, ECO 17:14
+                                    (37 min), fix 18:00 (46 min), antenna
+                                    ECO 18:12 (12 min), GDS with the
+                                    partition's ECO 18:14
+top sign-off        19:05           ``lde_top`` and ``lde_top_ir`` in about
+                                    50 min each, DRC the longest (39 min);
+                                    the top's antenna probe 18:50
+own checks          19:24           flat timing, scan shift, netlist MBIST,
+                                    four-state, MBIST faults, TopMetal2
+                                    spacing, measures and drop maps
+==================  ==============  ===========================================
+
+The top repeats T19 bit for bit from placement (``4_place.odb``
+``6a465a63...``) through the ECO stage (``5_3_eco.odb`` ``73ade586...``).
+Its fix stage wrote another database again (``5_4_fix.odb``
+``b87f275a...``, T19's ``a7fc4102...``), with the same slack in each of its
+reports and the same router violations in each round. The antenna ECO
+(``5_5_ant.odb`` ``80575050...``) ran as in T19C: the four targets and the
+four other gates on their nets keep 0.8 to 1.2 um2 below their J, the
+router ended with no violation, no diode round ran and no instance changed,
+and the flow's slack stayed as it was.
+
+================  ============================================================
+Run               Verdict
+================  ============================================================
+``lde_vote``      SIGNOFF PASS, 29 checks (lock, frozen, rebuilt, levels and
+                  faults not applicable)
+``lde_vote_ir``   SIGNOFF PASS, 30 checks (lock, rebuilt, levels, faults)
+``lde_top``       SIGNOFF PASS, 30 checks (lock, frozen, rebuilt, faults)
+``lde_top_ir``    SIGNOFF PASS, 30 checks (lock, frozen, rebuilt, faults)
+own checks        every one passed (``runs/release_1_2_build2/summary.txt``)
+================  ============================================================
+
+``record`` passed in all four, the top's against the figures recorded from
+T17. Against the first 1.2 build the top's figures moved by a few
+picoseconds: setup +0.139 ns (+0.145), hold +0.032 ns (+0.035), both on
+the same paths; ``clk`` at its registers 2.796 ns at the slow corner
+(2.791); port registers 72 ps from ``clk``'s mean and 245 ps from
+``aclk``'s (82, 246); clock power 11.89 mW, total 131.85 mW, drop
+4.570 mV, cell area 481,926 um2, delay cells 206 and hold buffers 357 by
+the same classes, all as before (``runs/release_1_2_build2/``:
+``release_signoff.txt``, ``worst_paths.txt``, ``breakdown_*.txt``,
+``hold_buffers.txt``). Flat timing passed in every mode and corner, with
+setup +0.002 ns (slow) and hold +0.007 ns (fast, ``pix_data[4]`` into its
+skid register; the first build: +0.013 ns). The stricter antenna probe on
+the top's GDS found no gate at a limit, highest 95.6% (``fanout3142/A``),
+60 polygons above 90% (``antenna_strict_top.txt``). The routed picture and
+the trunk picture (``runs/lde_top_routed_1_2.png``,
+``runs/lde_top_trunk_1_2.png``) are this build's. The checkout's root held
+two untracked congestion reports, one from the top's ECO stage and one,
+named ``global_route -start_incremental``, from its antenna ECO.

@@ -123,6 +123,15 @@ R12    lde_vote  1.2        58d8474     +0.002    n/a       +0.035     n/a      
 T19    lde_top   1.2        58d8474     +0.145    n/a       +0.035     n/a       0        481,926          release_build.rst
                  build,
                  sign-off
+R13    lde_vote  1.2        3de91f7     +0.002    n/a       +0.035     n/a       0        554,120          release_build.rst
+                 release    (flow to
+                 build      views),
+                 (8_ant),   a66c8a2
+                 sign-off   (the rest)
+T20    lde_top   1.2        a66c8a2     +0.139    n/a       +0.032     n/a       0        481,926          release_build.rst
+                 release
+                 build,
+                 sign-off
 K1-K8  lde_top   tree and   594367b     n/a       n/a       n/a        n/a       not run  n/a              clock_tree_1_2.rst
                  global     and
                  route      before

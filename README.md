@@ -12,7 +12,7 @@ the top (`lde_top`) sends the 16 strongest lines east. An AXI4-Lite port
 loads the weights, thresholds and angle tables, and a memory BIST
 controller tests all 17 SRAMs, started over AXI4-Lite or JTAG.
 
-![lde_top routed, the 1.2 build at 58d8474 (the top with the partition's frozen views, before the partition's ECOs are merged into its GDS): the west zone with the line buffer, then the four partitions](runs/lde_top_routed_1_2.png)
+![lde_top routed, release 1.2 (the build at a66c8a2; the top with the partition's frozen views, before the partition's ECOs are merged into its GDS): the west zone with the line buffer, then the four partitions](runs/lde_top_routed_1_2.png)
 
 The documents are the specification (`doc/spec.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes
@@ -21,26 +21,23 @@ the project's own checks after layout (`doc/own_checks.rst`) and the design
 review (`doc/design_review.rst`). Every run is listed in `runs/runs.rst`,
 with a record of each run that decided something.
 
-## Release 1.2 candidate: the top's clock tree
+## Release 1.2: the top's clock tree
 
-Release 1.2 rebuilds the top's clock tree and keeps release 1.1's
-partition. One `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4 RELEASE=1`
-ran in a clean clone of `58d8474`, with an empty build folder, no step by
-hand and no copied checkpoint, in 5 h 5 min (release record, Release 1.2
-build; `runs/release_1_2/summary.txt`). All four configurations passed
-sign-off with the release bars, and every own check passed but one: the
-stricter antenna probe on the top's GDS found one gate at 102.4% of the
-cumulative metal limit (ratio 204.7 against 200), the line buffer SRAM's
-input `B_DIN[2]`, so make's exit status was 2 and 1.2 is not released
-(Open, below). The kit's antenna deck and the router pass it. `make
-handoff` then passed from the clean tree at `58d8474`, each manifest
-naming its passing run and giving the new insertion delay
-(`runs/release_1_2/handoff.txt`). Every 1.2 figure below and the excerpts
-in `runs/release_1_2/` come from that build. It rebuilt release 1.1's
-partition bit for bit (`8_ant.odb` `0deb28af...`), and the development run
-T17's top bit for bit up to its ECO stage; the fix stage, changed after
-T17 (`ec1817e`), wrote another database (`6_final.odb` `4352099c...`)
-with the same sign-off figures as T17's.
+Release 1.2 rebuilds the top's clock tree, adds an antenna ECO to the top,
+and keeps release 1.1's partition. Its figures come from the build at
+`a66c8a2` (runs R13 and T20; release record, Release 1.2 build (R13, T20);
+`runs/release_1_2_build2/`). That build ran in a clean clone with an empty
+build folder and no copied checkpoint, but in two make runs: the
+partition's flow up to its views ran at `3de91f7` while the top's antenna
+ECO was tried, and `make -j 4 signoff THREADS=8 VOTE_SIGNOFF_JOBS=4
+RELEASE=1` then ran at `a66c8a2`, which changes none of those stages'
+inputs, found them up to date and did the rest in 3 h 19 min, exit status
+0. All four configurations passed sign-off with the release bars and every
+own check passed. The partition's released database is 1.1's bit for bit
+(`8_ant.odb` `0deb28af...`), and the top's is the earlier 1.2 build's up to
+its ECO stage. `make handoff` then passed from the clean tree at
+`a66c8a2`, each manifest naming its passing run and giving the new
+insertion delay (`runs/release_1_2_build2/handoff.txt`).
 
 | Configuration | Layout | Verdict with `--release` |
 |---|---|---|
@@ -48,14 +45,25 @@ with the same sign-off figures as T17's.
 | `lde_vote_ir` | `8_ant`: the hot-spot and antenna ECOs | SIGNOFF PASS, 30 checks |
 | `lde_top` | the top with the partition's frozen views | SIGNOFF PASS, 30 checks |
 | `lde_top_ir` | the top with `8_ant`'s GDS and views | SIGNOFF PASS, 30 checks |
-| own checks | both levels | all pass but the stricter antenna probe on the top's GDS (one gate at 102.4% of a limit): flat timing in every mode and corner, scan shift, netlist MBIST of all 17 macros, four-state check, MBIST fault runs, TopMetal2 spacing, level measures, drop maps, base layers and the partition's antenna probe with their catches |
+| own checks | both levels | all pass: flat timing in every mode and corner, scan shift, netlist MBIST of all 17 macros, four-state check, MBIST fault runs, TopMetal2 spacing, level measures, drop maps, base layers and the stricter antenna probe at both levels with their catches |
 
 `lock` is not applicable in a clone outside the project's folder; `signoff
-lock` passed in the project's checkout, whose locked files are
-`58d8474`'s. The other checks that are not applicable have nothing to judge
-(no frozen layout, no rebuilt view, no fault list). `record` passed in all
-four, the partition's against the figures recorded for 1.1 and the top's
-against T17's.
+lock` passed in the project's checkout. The other checks that are not
+applicable have nothing to judge (no frozen layout, no rebuilt view, no
+fault list). `record` passed in all four, the partition's against the
+figures recorded for 1.1 and the top's against T17's.
+
+The first 1.2 build, at `58d8474`, signed off too, but the stricter antenna
+probe found one gate of the top over its limit: the line buffer SRAM's
+`B_DIN[2]` at 102.4% (ratio 204.7 against 200), which the kit's deck and
+the router pass (release record, Release 1.2 build (R12, T19);
+`runs/release_1_2/`). The top's antenna ECO (`flow/lde_top/eco_antenna.tcl`,
+checkpoint `5_5_ant`, between the fix stage and finishing) routes that
+gate's net and three more at 96.9% and above again so that each gate rises
+to the layer where its driver joins, at the pin; the trunk's nets are
+routed whole again with them. In the release the top's highest gate is at
+95.6% and 60 polygons lie above 90% (68 before;
+`runs/release_1_2_build2/antenna_strict_top.txt`).
 
 ### The clock tree
 
@@ -72,20 +80,20 @@ buffer's SRAM is clocked straight from the trunk. The plan was reviewed
 (design review, CR1 to CR9) and tried at the tree and global route (K1 to
 K9) before T17 routed it.
 
-| Figure (sign-off, `func`) | Target | 1.1 (release build, `064f0a6`) | 1.2 (build of `58d8474`) |
+| Figure (sign-off, `func`) | Target | 1.1 (release build, `064f0a6`) | 1.2 (release build, `a66c8a2`) |
 |---|---|---|---|
-| Mean `clk` arrival at the top's registers, slow / typical / fast | at most 3.3 ns at slow | 4.551 / 2.884 / 1.977 ns | 2.791 / 1.813 / 1.248 ns |
-| Mean `aclk` arrival, slow / typical / fast (hand-off manifest) | near `clk`'s | 3.994 / 2.620 / 1.874 ns | 2.988 / 1.972 / 1.395 ns |
-| `clk` at the partitions' pins, slow | | 2.89 to 3.02 ns | 1.05 to 1.11 ns |
-| Top clock power, virus frame | at most 16.0 mW | 18.39 mW | 11.90 mW |
-| of it trunk, taps, delay cells, tree, gates | | 0.74, 0.32, 4.14, 12.85, 0.32 mW | 0.29, 0.39, 0.55, 10.34, 0.32 mW (and 0.01 mW, a fix-stage split buffer) |
+| Mean `clk` arrival at the top's registers, slow / typical / fast | at most 3.3 ns at slow | 4.551 / 2.884 / 1.977 ns | 2.796 / 1.817 / 1.252 ns |
+| Mean `aclk` arrival, slow / typical / fast | near `clk`'s | 3.994 / 2.620 / 1.874 ns | 2.988 / 1.972 / 1.395 ns |
+| `clk` at the partitions' pins, slow | | 2.89 to 3.02 ns | 1.06 to 1.11 ns |
+| Top clock power, virus frame | at most 16.0 mW | 18.39 mW | 11.89 mW |
+| of it trunk, taps, delay cells, tree, gates | | 0.74, 0.32, 4.14, 12.85, 0.32 mW | 0.28, 0.39, 0.55, 10.34, 0.32 mW (and 0.01 mW, a fix-stage split buffer) |
 | Total power, virus frame | not above 1.1's | 138.44 mW | 131.85 mW |
 | Delay cells on clock paths: ahead of taps, of gates, at `aclk`, at `tck` | counted | 760: 179, 554, 24, 3 | 206: 83, 108, 12, 3 |
 | Hold buffers (`5_4_fix`): AXI inputs, `aclk` to `clk`, `clk` to `aclk`, internal `clk`, other | fewer than 1.1's | 1,010: 130, 74, 101, 594, 111 | 357: 125, 15, 67, 55, 95 |
-| Setup, `func` slow / `shift` slow | 0 ns or more | +0.191 / +3.587 ns | +0.145 / +3.723 ns |
-| Hold, worst of every mode and corner | 0 ns or more | +0.014 ns | +0.035 ns (`pix_data[4]` into its skid register, fast) |
+| Setup, `func` slow / `shift` slow | 0 ns or more | +0.191 / +3.587 ns | +0.139 / +3.725 ns |
+| Hold, worst of every mode and corner | 0 ns or more | +0.014 ns | +0.032 ns (`pix_data[4]` into its skid register, fast) |
 | Clock-pin slew, typical | 150 ps | 137 ps | 117 ps (`mbist_fail[0]`) |
-| Port registers from the mean, slow: `clk` / `aclk` | 500 / 508 ps | 98 / 223 ps | 82 / 246 ps |
+| Port registers from the mean, slow: `clk` / `aclk` | 500 / 508 ps | 98 / 223 ps | 72 / 245 ps |
 | Static drop, virus frame | 1.0% | 5.221 mV (0.435%) | 4.570 mV (0.381%) |
 | Top cell area | | 518,664 um2 | 481,926 um2 |
 
@@ -96,15 +104,16 @@ partition's 1.63 ns, and 3 to 4 ahead of `u_vote_1` and `u_vote_2`, which
 sit nearer the pin than `u_vote_3`; 108 cells ahead of 80 gates, at most
 0.46 ns, where a gate's tree is shallower than its group's deepest; 12 at
 `aclk`'s pin, whose tree of 152 registers is short; 3 at `tck`'s
-(`runs/release_1_2/breakdown_slow.txt`).
+(`runs/release_1_2_build2/breakdown_slow.txt`).
 
 ![The 1.2 top's clock trunk over the outline: Metal5 red, Metal4 orange, lower layers pink, trunk buffers white, taps yellow, the clk pin cyan](runs/lde_top_trunk_1_2.png)
 
 Flat timing of the 1.2 top with the 1.1 partition passed in every mode and
-corner in `make signoff` (`runs/release_1_2/summary.txt`): setup +0.002 ns
-at the slow corner (the partition's own rho path) and hold +0.013 ns at the
-fast corner, with the partitions' registers within 0.11 ns of the top's
-mean, as in T17. Two parts of the trunk are not drawn as
+corner in `make signoff` (`runs/release_1_2_build2/summary.txt`): setup
++0.002 ns at the slow corner (the partition's own rho path) and hold
++0.007 ns at the fast corner (`pix_data[4]` into its skid register, as in
+sign-off, where it reads +0.032 ns), with the partitions' registers within
+0.11 ns of the top's mean, as in T17. Two parts of the trunk are not drawn as
 planned (the picture shows both): the tree stage's repair put a buffer on
 the last west segment, whose far side runs on lower layers to the west
 zone's taps, and the top's ECO stage routed the east segment from
@@ -112,14 +121,14 @@ zone's taps, and the top's ECO stage routed the east segment from
 
 | Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns, `lde_vote_ir` +0.002 ns, top +0.145 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or more | +0.017, +0.035 and +0.035 ns | sign-off `slack` |
-| Port registers near the mean clock arrival | 500 ps (3% with macros; 508 ps for `aclk`) | 0.154 ns (partition), 0.246 ns (top, `aclk`; `clk` 0.082 ns) | sign-off `clocks` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns, `lde_vote_ir` +0.002 ns, top +0.139 ns | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or more | +0.017, +0.035 and +0.032 ns | sign-off `slack` |
+| Port registers near the mean clock arrival | 500 ps (3% with macros; 508 ps for `aclk`) | 0.154 ns (partition), 0.245 ns (top, `aclk`; `clk` 0.072 ns) | sign-off `clocks` |
 | Clock-pin slew, typical corner | 150 ps | 62 ps (partition), 117 ps (top, `mbist_fail[0]`) | sign-off `clocks` |
 | Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | 0.076% (0.913 mV), 0.381% (4.570 mV) | sign-off `ir` |
 | Power, virus frame | none | 26.4 mW a partition (8.7 mW clock); 131.9 mW in all (11.9 mW the top's clock) | sign-off `power` |
 | Antenna, kit's deck and router | clean | clean at both levels | sign-off |
-| Antenna, stricter probe | no gate at a limit; the ECO's aim 90% | partition highest 89.3%; top GDS **one gate over its limit, 102.4%** (the line buffer SRAM's `B_DIN[2]`), 68 more polygons above 90% | `scripts/antenna_strict.sh` |
+| Antenna, stricter probe | no gate at a limit; the ECOs' aim 90% | partition highest 89.3%; top GDS highest 95.6%, 60 polygons above 90% (the first 1.2 build: one gate at 102.4%) | `scripts/antenna_strict.sh` |
 | Base layers and placed instances of the released partition | equal H5's | equal | `scripts/base_layers.py` |
 | DRC and LVS of the kit's decks | clean | clean at both levels and both configurations | sign-off `drc`, `lvs` |
 | Lines and branches covered, mutants caught | 100%, 100%, bars | 100%, 100%; 100% and 93.3% of mutants, 90% and 95% of control mutants | sign-off |
@@ -193,11 +202,17 @@ Closed:
   T18): SIGNOFF PASS with `--release` on all four configurations, every
   own check, and `make handoff` from the clean tree. Two clean
   builds (of `9630a2f` and `064f0a6`) wrote the same top database.
-* Release 1.2's clock tree (runs K1 to K9, T17 and the 1.2 build at
-  `58d8474`): every target of the clock tree met, SIGNOFF PASS with
-  `--release` on all four configurations, flat timing in every mode and
-  corner, and `make handoff` with the new insertion delay. Not released:
-  see the antenna item under Open.
+* Release 1.2 (runs K1 to K9, T17, and the release build R13 and T20 at
+  `a66c8a2`): every target of the clock tree met, SIGNOFF PASS with
+  `--release` on all four configurations, every own check, flat timing in
+  every mode and corner, and `make handoff` with the new insertion delay.
+* The top's antenna ECO on its fix stage's routes (`make top-antenna`,
+  checkpoint `5_5_ant`): the first 1.2 build's gate over its limit and
+  three more at 96.9% and above rise to their drivers' layer at the pin,
+  with the trunk's nets routed whole again and no cell changed (trials
+  T19B and T19C, release record, The top's antenna ECO); its placement
+  check is tested on made-up instance lists in CI
+  (`tests/antenna_placement/run.sh`).
 * The top's clock of 1.1 broken down from its sign-off database by stage,
   chain, tap level and power class (`scripts/clock_breakdown.tcl`,
   `scripts/clock_breakdown.py`, seen to fail on a pin without an arrival
@@ -206,22 +221,6 @@ Closed:
 
 Open:
 
-* Release 1.2 is not released: in its build at `58d8474` the stricter
-  antenna probe on the top's GDS found one gate over its limit, the line
-  buffer SRAM's `B_DIN[2]` at 102.4% (ratio 204.7 against 200; the kit's
-  deck and the router pass it), so `make signoff` ended with status 2
-  after every other check had passed. The top has no antenna ECO of its
-  own; 68 more of its polygons lie above 90% (1.1: 46, highest 98.8%).
-  OpenROAD's own check reads that net at 94.5% of the limit, so the
-  router's repair, which stops at the limit, left it, and the same repair
-  with a 10% margin placed no diode in trial T19A (release record, Release
-  1.2 build). The top now has an antenna ECO on its fix stage's routes
-  (`flow/lde_top/eco_antenna.tcl`, `make top-antenna`, checkpoint
-  `5_5_ant`): in trial T19C on that build's fix database, the gate and
-  three more at 96.9% and above rise to their drivers' layer at the pin,
-  and the merged GDS passed the stricter probe, highest 95.6% (release
-  record, The top's antenna ECO). Sign-off has not run on it; the release
-  needs one more clean build.
 * T17's fix stage stopped twice on two trunk nets left open by the router
   (DRT-0206) until the stage routed the trunk's nets whole; the cause in
   the router was not found.
@@ -242,6 +241,27 @@ Open:
 
 Weaknesses and items not checked:
 
+* Release 1.2's build ran in two make runs in one clean folder: the
+  partition's flow up to its views at `3de91f7`, the rest at `a66c8a2`,
+  whose changes touch none of those stages' inputs (release record,
+  Release 1.2 build (R13, T20)). It is not one make run from an empty
+  folder, as 1.1's was.
+* The top's fix stage does not repeat bit for bit: from the same ECO
+  database (`5_3_eco.odb` `73ade586...`) at eight threads, the two 1.2
+  builds wrote different fix databases (`a7fc4102...`, `b87f275a...`),
+  with the same slack in every report of the stage; the cause was not
+  looked for.
+* The top's antenna ECO names its targets from the first 1.2 build's probe;
+  a change that moves the routing upstream needs the probe and the list
+  again. In trial T19B its rings did not hold a 750 um net with five gates
+  (`fanout3142`'s, left out at 95.6%), and the router's repairs reached
+  clock nets across the die that the ECO did not touch; only the trunk's
+  nets are routed whole again, and the rest is judged by the router's
+  antenna check, the timing check and sign-off.
+* The top's antenna ECO's incremental global route leaves its congestion
+  report in the checkout's root as a file named `global_route
+  -start_incremental` (seen in the release build); the file is untracked
+  and nothing reads it.
 * The top's ECO stage leaves its incremental global route's congestion
   report in the checkout's root under a name made from a database pointer
   (seen in the 1.1 and 1.2 builds and T17); the file is untracked and
@@ -258,9 +278,9 @@ Weaknesses and items not checked:
 * Release 1.0 was built as several make targets over two sessions, and T15
   was timed in its ECO and fix stages with partition views up to 1.9 ps off
   the final ones (release build record), which is why it does not rebuild.
-* The antenna ECO's targets are named in its settings from H5's probe; a
-  change that moves the routing upstream needs the probe and the list
-  again. Its setup margin on the flow's extraction is +0.002 ns (slow).
+* The partition's antenna ECO's targets are named in its settings from
+  H5's probe; a change that moves the routing upstream needs the probe and
+  the list again. Its setup margin on the flow's extraction is +0.002 ns (slow).
 * The hot-spot ECO's last windows came from trials on R7, and the peak has
   moved to a row of the band that a wider window (H4) could only reach by
   breaking hold.
@@ -271,8 +291,9 @@ Weaknesses and items not checked:
   partition bench had wrong (`pix_valid` is held low from time 0).
 * The partition is 80% over its cell estimate and its outline is larger
   than planned (`runs/synthesis_lanes.rst`).
-* `.ci/run` passed in 577 s on a clean clone of `01e8b0c` with an empty
-  `HOME`; the commit after it changes this line only.
+* `.ci/run` passed in 645 s on a clean clone of `45e97ad` with an empty
+  `HOME`, beside the release build's own checks; the commits after it
+  change documents and records only.
 
 ## Building and testing
 

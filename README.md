@@ -246,6 +246,11 @@ Weaknesses and items not checked:
   whose changes touch none of those stages' inputs (release record,
   Release 1.2 build (R13, T20)). It is not one make run from an empty
   folder, as 1.1's was.
+* The top's recorded figures (`runs/signoff.csv`) are still T17's, against
+  which the release's `record` check passed: the release reads setup
+  +0.139 ns against +0.145 and hold +0.032 ns against +0.035, with power
+  and cell area equal. They were not renewed with `--record`, which takes
+  another sign-off run of the top.
 * The top's fix stage does not repeat bit for bit: from the same ECO
   database (`5_3_eco.odb` `73ade586...`) at eight threads, the two 1.2
   builds wrote different fix databases (`a7fc4102...`, `b87f275a...`),

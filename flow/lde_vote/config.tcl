@@ -86,62 +86,12 @@ set supply_pin_layer TopMetal1
 # leaf clusters hold at most 8 sinks.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_8
-set cts_tree_buffer sg13g2_buf_8
-set cts_sink_buffer sg13g2_buf_4
-set cts_gates_at_registers 1
+set cts_root_buffer sg13g2_buf_16
 set hold_margin 0.05
-
-# The clock runs from a root beside the north pin down a spine to a hub in
-# the middle of the logic band, and from the hub to one branch in each of
-# eight zones: four columns (the bank columns and two between them) by the
-# band's two halves, all taken from the floorplan. Each zone's groups hang
-# from its branch through taps, and the tree builder builds only below the
-# taps and the gates. The spine, hub and branches are wide Metal4 and
-# Metal5.
-set clock_trunk clk
-set clock_wire_layer Metal5
-set clock_routing_layers {Metal4 Metal5}
-set trunk_root_inset 12.0
-set trunk_branches 1
-set trunk_wire_layers {Metal4 Metal5}
-set trunk_wire_width 0.4
-set trunk_wire_spacing 0.42
-set whole_route_nets {clk_trunk_* clk_branch_*}
-set trunk_buffer sg13g2_buf_16
-set trunk_branch_buffer sg13g2_buf_8
-set trunk_tap_buffer sg13g2_buf_8
-# Gates of 65 registers or more, and gates whose registers spread over
-# more than 500 um (the angle table's words span the band), need three
-# levels or more below them, so their taps hang from the spine, two stages
-# ahead of the branches.
-set trunk_wide_span 500.0
-set trunk_spine_groups {*_gated3 *_gated4}
-set trunk_balance_rounds 4
-# No second balance at global route. There it stopped with EST-0104 ahead
-# of the repair (trials C4 and C8), and after the repair it took 0.07 ns of
-# setup back (trial C7). Without it one zone's registers came out 0.23 ns
-# after their neighbour zone's at the slow corner once routed (trial C6).
-set trunk_route_rounds 0
-# Each bank's clock pins come a little ahead of its registers. That gives
-# the read path from the macro (6.2 to 6.9 ns after its clock) and hold at
-# its inputs (0.75 to 0.85 ns) the time, and the loop from the read
-# register to port B still has over 0.6 ns at the slow corner.
-set trunk_early {zone0_0_macro 0.3 zone0_1_macro 0.3 zone3_0_macro 0.3 zone3_1_macro 0.3}
-set trunk_free {}
-set balance_buffer sg13g2_buf_1
 # Setup repair works on every violating endpoint
 set repair_tns_percent 100
-# Setup is repaired to a margin after the tree and at global route. On the
-# 1.2 release's worst path a single-drive gate drove its register's D pin
-# over 560 um (130 fF, 1.66 ns of slew, 1.32 ns of delay), and nine of the
-# twenty worst paths after the 1.3 tree (trial C4) held such a stage, each
-# within 0.05 ns of zero there and short of it once routed. A repair that
-# stops at zero leaves them alone. Buffering every net over 300 um instead
-# (trial C5) added 4,538 buffers at placement.
-set repair_setup_margin 0.15
 
 # No clock here is balanced to another
 set balanced_clocks {}

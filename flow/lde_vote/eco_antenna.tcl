@@ -52,7 +52,3 @@ set antenna_inner 3.6
 set antenna_ring 4.8
 set antenna_keepout 0.6
 set antenna_access 1.5
-
-# The tree's wide nets (spine, hub and branches) are routed whole again
-# with the targets, as every stage that routes again does here
-set antenna_reroute_nets $whole_route_nets

@@ -13,7 +13,9 @@ TOP_SETTINGS := flow/lde_top/config.tcl $(wildcard constraints/lde_top/*.sdc)
 
 # A stage depends on a stamp of its inputs' contents, not on their dates, so
 # a fresh checkout reuses the checkpoints under build/ whose inputs it did
-# not change.
+# not change. A stamp lists every script of the project that its stage may
+# source, run or read, at any setting of the level's configuration;
+# tests/stamp_inputs.py checks that in CI.
 stamp = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 # $(1) level, $(2) script, $(3) log name
@@ -59,7 +61,7 @@ $(VOTE)/pdn.stamp: flow/pdn.tcl flow/lde_vote/pdn.tcl $(COMMON) $(VOTE_SETTINGS)
 $(VOTE)/3_pdn.odb: $(VOTE)/2_floorplan.odb $(VOTE)/pdn.stamp
 	$(call openroad_stage,lde_vote,flow/pdn.tcl,pdn)
 
-$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl $(wildcard flow/lde_vote/place.tcl) $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/4_place.odb: $(VOTE)/3_pdn.odb $(VOTE)/place.stamp
@@ -72,13 +74,13 @@ vote-eco: $(VOTE)/5_3_eco.odb
 vote-fix: $(VOTE)/5_4_fix.odb
 vote-finish: $(VOTE)/6_final.gds
 
-$(VOTE)/cts.stamp: flow/cts.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/cts.stamp: flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/5_cts.odb: $(VOTE)/4_place.odb $(VOTE)/cts.stamp
 	$(call openroad_stage,lde_vote,flow/cts.tcl,cts)
 
-$(VOTE)/grt.stamp: flow/grt.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/grt.stamp: flow/grt.tcl flow/clock_trunk.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/5_1_grt.odb: $(VOTE)/5_cts.odb $(VOTE)/grt.stamp
@@ -162,7 +164,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FO
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 	$(call openroad_stage,lde_top,flow/pdn.tcl,pdn)
 
-$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp

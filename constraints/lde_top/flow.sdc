@@ -17,8 +17,10 @@ source constraints/lde_top/test.sdc
 source constraints/lde_top/resets.sdc
 
 # Scan controls
-# Sign-off times scan_en only in shift mode, where its 50 ns period less the
-# 20 ns port budget leaves 30 ns, and holds test_mode in every mode. At the
+# Sign-off times scan_en in shift mode, which leaves it free: its paths to
+# the scan enables, the clock gates' test enables and the partitions'
+# scan_en pins get the 50 ns period less the 20 ns port budget, 30 ns.
+# func and mbist hold it at 0, and every mode holds test_mode. At the
 # core period their paths were the flow's worst (run T7) and drew the repair
 # away from the functional ones, so both get shift's 30 ns from the port.
 # Their hold checks stay.

@@ -6,8 +6,13 @@ set crossing_bound 8.47
 
 source constraints/lde_top/clocks.sdc
 
-# Scan chains shifting
-set_case_analysis 1 [get_ports scan_en]
+# Scan at 50 ns, shift and capture
+# scan_en has no case analysis here, so that its paths from the port, after
+# the port's 20 ns input budget, to every scan flop's scan enable, every
+# clock gate's test enable and the partitions' scan_en pins are timed
+# against the 50 ns period: scan_en must settle between the last shift edge
+# and the capture edge. The shift paths and the capture paths are both
+# timed at that period.
 # Resets straight from the pins, bypassing the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

@@ -11,9 +11,10 @@ source constraints/lde_vote/clocks.sdc
 source constraints/lde_vote/ports.sdc
 
 # Test controls
-# Sign-off times scan_en only in shift, at 50 ns after a 20 ns input
-# budget, and holds it at 0 in func and mbist. test_mode is constant in
-# every mode. Both get that shift bound here instead of the core period, so
-# that setup repair works on the functional paths, and keep their hold
-# checks.
+# Sign-off times scan_en in shift mode, which leaves it free: its paths to
+# the scan enables and the clock gates' test enables get the 50 ns period
+# less the 20 ns input budget, 30 ns. func and mbist hold it at 0.
+# test_mode is constant in every mode. Both get that 30 ns bound here
+# instead of the core period, so that setup repair works on the functional
+# paths, and keep their hold checks.
 set_max_delay 30.0 -from [get_ports {scan_en test_mode}]

@@ -5,8 +5,12 @@ array set budget {stream 20.0 control 20.0 test 20.0}
 
 source constraints/lde_vote/clocks.sdc
 
-# Scan chains shifting
-set_case_analysis 1 [get_ports scan_en]
+# Scan at 50 ns, shift and capture
+# scan_en has no case analysis here, so that its paths from the port, after
+# the port's 20 ns input budget, to every scan flop's scan enable and every
+# clock gate's test enable are timed against the 50 ns period: scan_en must
+# settle between the last shift edge and the capture edge. The shift paths
+# and the capture paths are both timed at that period.
 # Resets straight from the rst_n pin
 set_case_analysis 1 [get_ports test_mode]
 

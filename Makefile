@@ -387,6 +387,8 @@ ci-own: $(VOTE)/1_synth.v $(TOP)/1_synth.v
 	python3 tests/config_drift.py
 	tests/clock_breakdown/run.sh
 	tests/antenna_placement/run.sh
+	python3 tests/stamp_inputs.py --self-test
+	python3 tests/stamp_inputs.py
 
 clean-vote:
 	rm -rf $(VOTE)

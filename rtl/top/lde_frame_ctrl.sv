@@ -91,7 +91,10 @@ module lde_frame_ctrl #(
   logic       token_arrived;
   logic       drain_done;
 
-  assign wait_open   = state == WAIT && !mbist_busy;
+  // The Wait branch below takes an MBIST run's done pulse ahead of a frame
+  // start, so Wait stays closed in the pulse's cycle too. Otherwise the port
+  // takes a pix_sof there that the state machine then ignores.
+  assign wait_open   = state == WAIT && !mbist_busy && !mbist_done;
   assign stream_open = state == STREAM;
   assign flush_start = state == STREAM && frame_end;
   assign kill        = state == STREAM && marker_error;
@@ -193,6 +196,8 @@ module lde_frame_ctrl #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !readout_done_q || state == READOUT);
+  assert property (@(posedge clk) disable iff (!rst_n) sof_accept |-> wait_open);
+  assert property (@(posedge clk) disable iff (!rst_n) sof_accept |=> state == STREAM || state == DRAIN);
 
   // counters
   logic [31:0] frame_votes;

@@ -112,6 +112,7 @@ module lde_tap (
 
   // status copy from the core
   logic        toggle_sync;
+  logic        copy;
   logic        copy_clk;
   logic [19:0] status;
 
@@ -122,9 +123,11 @@ module lde_tap (
     .q     (toggle_sync)
   );
 
+  assign copy = toggle_sync != status_copied;
+
   lde_clock_gate u_copy_gate (
     .clk       (tck),
-    .enable    (toggle_sync != status_copied),
+    .enable    (copy),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
@@ -146,9 +149,17 @@ module lde_tap (
   end
 
   // MBIST start request, four-phase
+  // The status stays stale after a request until the TAP has copied a
+  // snapshot that the core took after its acknowledge: one that carries the
+  // acknowledge, or else the second copy after the acknowledge was seen to
+  // fall, since the first copy made after the fall asks for a new snapshot.
+  // The second way covers rst_n clearing the acknowledge and the snapshots
+  // before one that carries it was copied.
   logic ack_sync;
   logic wanted;
   logic waiting;
+  logic ack_fallen;
+  logic fall_copied;
   logic stale;
   logic update_start;
 
@@ -159,13 +170,15 @@ module lde_tap (
     .q     (ack_sync)
   );
 
-  assign stale = wanted || tap_request || ack_sync || waiting;
+  assign stale      = wanted || tap_request || ack_sync || waiting;
+  assign ack_fallen = waiting && !tap_request && !ack_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       wanted      <= 1'b0;
       tap_request <= 1'b0;
       waiting     <= 1'b0;
+      fall_copied <= 1'b0;
     end else begin
       if (update_start && !stale) begin
         wanted <= 1'b1;
@@ -178,9 +191,13 @@ module lde_tap (
         tap_request <= 1'b0;
       end
       if (wanted && !ack_sync && !status[19]) begin
-        waiting <= 1'b1;
-      end else if (toggle_sync != status_copied && status_hold[19]) begin
-        waiting <= 1'b0;
+        waiting     <= 1'b1;
+        fall_copied <= 1'b0;
+      end else if (copy && (status_hold[19] || fall_copied)) begin
+        waiting     <= 1'b0;
+        fall_copied <= 1'b0;
+      end else if (copy && ack_fallen) begin
+        fall_copied <= 1'b1;
       end
     end
   end

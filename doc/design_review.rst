@@ -375,7 +375,9 @@ K7 are the tree and global-route trials in the release record.
 Partition clock tree of release 1.3
 -----------------------------------
 
-The partition's new tree (specification, Partition clock tree) was reviewed
+The tree was tried and not taken into the flow: the partition keeps the
+stock tree (specification, Partition clock tree), and rows CP1 to CP17
+stand as the review of a plan that is not built. The plan was reviewed
 the same way, by one reviewer who had no part in it, reading the
 requirements and the changed plan only. Rows CP1 to CP17 are what that
 review reported. Trials C1 to C6 and the routed trial C6 are in the record

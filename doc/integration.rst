@@ -136,12 +136,7 @@ the arrival of the database that is handed off, and it is the figure to
 design to. The ``aclk`` figures include half of the divider's 0.6 ns
 window. The partition's ``clk`` arrives at its registers 1.955, 1.244 and
 0.846 ns after its pin at the slow, typical and fast corners (run H5, as
-its hand-off manifest gives them). Release 1.3 replaces the partition's tree
-(specification, Partition clock tree), which is designed to bring its
-registers to about 1.4, 0.95 and 0.65 ns after its pin. The top's
-registers, which are delayed to meet the partitions', can then meet them
-about 0.55 ns sooner at the slow corner with fewer delay cells, and the 1.3
-manifests will give the measured figures. Each
+its hand-off manifest gives them). Each
 Liberty view also carries ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its clock pins as ``write_timing_model``
 computes them, which are not this mean.
@@ -163,9 +158,9 @@ Reset           Minimum length               Condition
 ``rst_n`` and ``aresetn`` are synchronized inside the block for assertion
 as well as release, which is why their clocks must run while they are low.
 After ``rst_n`` rises the partitions clear their banks, and ``pix_ready``
-rises no later than 540 ``clk`` cycles after ``rst_n``. AXI transfers are
-accepted from the first ``aclk`` edge at which both synchronized resets are
-released. ``test_mode`` high bypasses the two synchronizers, so a tester
+rises no later than 540 ``clk`` cycles after ``rst_n``. The AXI readies
+rise at the first ``aclk`` edge after both synchronized resets have
+released, and the first transfer moves on the ``aclk`` edge after that. ``test_mode`` high bypasses the two synchronizers, so a tester
 drives the resets directly.
 
 The constraints treat the three inputs as asynchronous, with a bound of one

@@ -131,11 +131,13 @@ line. ``width`` and ``height`` are the active values of ``FRAME_SIZE``.
 
 ``pix_ready`` is low while ``rst_n`` or its synchronizer holds the core in
 reset, during the clear sweep after reset and after MBIST, while the engine
-runs the flush row, while it drains the frame (after the flush row or an
-abort, until the end-of-frame token has left the last partition, every
-partition is idle and the record FIFO is empty), while an MBIST run is
-pending or running, and while the partitions read out, from the readout
-start until all 16 merged records of the frame have reached the record FIFO.
+runs the flush row, while it drains the frame (after the flush row, or after
+the one beat that an abort can still take, until the end-of-frame token has
+left the last partition, every partition is idle and the record FIFO is
+empty), while an MBIST run is running, or is pending outside a frame, in the
+cycle in which a run ends, and while the partitions read out, from the
+readout start until all 16 merged records of the frame have reached the
+record FIFO.
 Outside a frame the engine accepts and discards every beat that lacks
 ``pix_sof``.
 
@@ -145,10 +147,14 @@ A marker error aborts the frame. The errors are:
 * ``pix_eol`` on a beat that is not the last of its line;
 * a beat that is the last of its line without ``pix_eol``.
 
-On an abort the engine stops accepting beats. A beat with ``pix_sof`` that
-caused the abort completes its handshake into the input buffer and is held
-there; it starts the next frame once the engine is ready. Any other
-offending beat is accepted and discarded. The aborted frame's votes are cleared from the banks by a readout
+The engine checks a beat's markers when the beat leaves its two-beat input
+buffer, so on an abort it can take one more beat after the offending one.
+That beat waits in the buffer, and once the aborted frame has drained it is
+handled as in Wait: it is kept if it starts or continues a frame and
+discarded otherwise. The engine then stops accepting beats until the
+aborted frame has drained. A beat with ``pix_sof`` that caused the abort
+is held in the input buffer and starts the next frame once the engine is
+ready. Any other offending beat is accepted and discarded. The aborted frame's votes are cleared from the banks by a readout
 whose records are dropped, ``STATUS.FRAME_ERR`` is set, and no record leaves
 for that frame. The next frame that starts with ``pix_sof`` and completes
 gives correct records, as if the aborted frame had never been sent.
@@ -171,12 +177,15 @@ in the same ``aclk`` cycle the write is served first. Reads of an address
 that holds no register return 0, and writes to it are ignored; both give
 OKAY. Byte strobes apply to every writable register.
 
-While ``aresetn`` is low, and until the first ``aclk`` edge after its
-synchronizer releases, ``axil_awready``, ``axil_wready`` and
+While ``aresetn`` is low, ``axil_awready``, ``axil_wready`` and
 ``axil_arready`` are low and ``axil_bvalid`` and ``axil_rvalid`` are low.
-While the core is in reset (``rst_n`` low, or its synchronizer not yet
-released) the slave also accepts no address or data beat, since the
-registers are in the core domain.
+The slave also refuses address and data beats from the ``clk`` edge at
+which the synchronized core reset asserts, the second ``clk`` edge after
+``rst_n`` falls, until that reset releases, since the registers are in the
+core domain. A beat taken in the two cycles before is in flight: it is lost
+and answered with OKAY, as the next paragraph says. The readies rise at the
+first ``aclk`` edge after both synchronized resets have released, and the
+first transfer moves on the ``aclk`` edge after that.
 
 A write moves into the core in one step: the core either takes all of the
 address, data and strobes or none of them. ``aresetn`` alone, asserted in
@@ -201,7 +210,8 @@ Instruction       Code        Bits  Data register
 ================  ==========  ====  =========================================
 ``IDCODE``        ``0001``    32    ``32'h1000_1001``; selected in
                                     Test-Logic-Reset
-``MBIST_START``   ``1000``    1     Update-DR with a 1 requests an MBIST run
+``MBIST_START``   ``1000``    1     Captures 0; Update-DR with a 1 requests
+                                    an MBIST run
 ``MBIST_STATUS``  ``1001``    20    Captured status, below
 ``BYPASS``        ``1111``    1     Captures 0; every other code selects it
 ================  ==========  ====  =========================================
@@ -221,6 +231,10 @@ Bits     Field         Description
 These fields are a copy that the core refreshes on every round trip of the
 status crossing, so after ``rst_n`` or ``trst_n`` they catch up with the
 core without a request.
+
+An ``MBIST_START`` request leaves the TAP at the first rising ``tck`` edge
+after the edge that leaves Update-DR. If ``tck`` stops before that edge, the
+request waits until ``tck`` runs again, so ``tck`` must run up to that edge.
 
 Register map
 ------------
@@ -305,8 +319,9 @@ smallest count that can be a candidate; 0 acts as 1.
 ``VOTE_COUNT``: votes that left ``u_vote_3`` in the last completed or aborted
 frame, saturating at ``0xFFFF_FFFF``. ``FRAME_COUNT``: frames that completed
 with records, wrapping. ``OOR_COUNT_p``: rho results of partition p that fell
-outside 0 to 255 in the last frame, saturating at ``0xFFFF_FFFF``. Both are
-updated when the frame's readout starts.
+outside 0 to 255 in the last frame, saturating at ``0xFFFF_FFFF``.
+``VOTE_COUNT`` and ``OOR_COUNT_p`` are updated when the frame's readout
+starts, and ``FRAME_COUNT`` when the readout of a completed frame ends.
 
 ``W1_n``: byte k (bits 8k+7:8k) holds the signed 3x3 weight with index
 i = 4n + k, where i = 9c + 3 ky + kx for channel c (0 to 3), row offset ky and
@@ -317,7 +332,7 @@ signed.
 ``ANGLE_a``: bits 15:0 ``cos`` and bits 31:16 ``sin`` of angle bin a, signed
 with 14 fraction bits. Angle a lives in partition a/8.
 
-``MBIST_CTRL``: writing 1 to bit 0 requests an MBIST run.
+``MBIST_CTRL``: writing 1 to bit 0 requests an MBIST run. It reads as 0.
 
 ``MBIST_STATUS``
 
@@ -352,6 +367,9 @@ MBIST request during a frame                    Pending (``done`` and
                                                 ``fail`` cleared at once);
                                                 the run starts after the
                                                 frame's readout
+MBIST request accepted at the edge at which     The beat waits in the input
+the port takes a ``pix_sof``                    buffer; its frame starts
+                                                after the run and its sweep
 Sticky bit set and cleared in one cycle         Stays set
 ``rst_n``, ``aresetn`` or ``trst_n`` in         See the resets in the
 mid-transfer                                    specification
@@ -364,8 +382,11 @@ Software writes the staged registers, then writes ``CTRL.COMMIT = 1``. At
 the next accepted ``pix_sof`` while ``COMMIT`` reads 1, the whole staged set
 (frame size, threshold, shifts, rho offset and scale, candidate minimum,
 weights, biases and all 32 angle entries) becomes active in the same cycle
-and ``COMMIT`` clears; that frame uses the new set. A frame thus uses either
-the complete old set or the complete new one. The partitions take their part
+and ``COMMIT`` clears; that frame uses the new set. The set is loaded when
+the engine takes the ``pix_sof`` from its input buffer in Wait; for a
+``pix_sof`` that waited there through an abort's drain or an MBIST run, that
+is after the drain or the run, not at its handshake. A frame thus uses
+either the complete old set or the complete new one. The partitions take their part
 by a load strobe on the configuration bus.
 
 Partition ports (``lde_vote``)

@@ -52,9 +52,7 @@ that range. Flat timing agrees: in the clean build of release 1.0 the four
 partitions' registers averaged 4.532 to 4.666 ns at the slow corner against
 4.603 ns for the top's. The partition's own sign-off reads a larger mean
 (1.955 ns) because a ``sg13g2_buf_4`` drives its pin there, where the top
-has a ``sg13g2_buf_16``. Release 1.3 shortens the partition's tree
-(Partition clock tree, below), and the top follows the arrival that the new
-views give. The earliest common time is therefore the latest
+has a ``sg13g2_buf_16``. The earliest common time is therefore the latest
 partition pin's arrival plus about 1.63 ns. We feed the partitions' pins as
 early as the row allows and delay only the top's own registers to meet
 them.
@@ -132,8 +130,8 @@ The layers of each level's clock nets other than the leaves are given
 below. A leaf is a net that drives a register, an SRAM or a partition's
 clock pin. Clock gates pass the clock on, so the nets into them are judged
 with the trunk, the taps, the delay chains and the tree levels above the
-leaf buffers. The partition's new tree puts its distribution and tree
-levels on Metal4 and Metal5, where the partition's routing stops. A net may
+leaf buffers. The partition's tree is the tree builder's own and is routed
+on every layer up to Metal5, where the partition's routing stops. A net may
 keep a little wire below its lowest layer for the jogs down to its cells'
 pins, up to the length in the table (vias not counted). A net that needs
 more must be listed with its reason in the second table.
@@ -144,7 +142,7 @@ more must be listed with its reason in the second table.
    Level         Lowest layer  Highest layer  Wire below at most
    ============  ============  =============  ==================
    ``lde_top``   Metal4        TopMetal1      50 um
-   ``lde_vote``  Metal4        Metal5         50 um
+   ``lde_vote``  Metal1        Metal5         0 um
    ============  ============  =============  ==================
 
 .. table:: Clock nets allowed below their layers
@@ -157,63 +155,21 @@ more must be listed with its reason in the second table.
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 replaces the partition's tree. The stock tree builder, with a
-buffer every 100 um and ``sg13g2_buf_16`` in its branches, took 14 to 16
-levels from the pin to a register, most of them single-fanout repeaters,
-and drew 8.7 mW of the partition's 26.4 mW on the virus frame. The new tree
-is drawn from the floorplan instead.
+The partition's tree below its ``clk`` pin is built by the tree builder
+alone: clusters of at most eight sinks within 60 um, a buffer at least every
+100 um, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` to choose
+from and a ``sg13g2_buf_16`` root. In release 1.2 it chose
+``sg13g2_buf_16`` for all 1,177 buffers, and a register sits 10 to 14
+levels below the pin, most of them single-fanout repeaters. The mean
+arrival at the registers is 1.955 ns at the slow corner (1.244 ns typical,
+0.846 ns fast) with a skew of 0.439 ns, and the tree draws 8.68 mW of the
+partition's 26.40 mW on the virus frame.
 
-The ``clk`` pin sits at x = 895.6 um on the north edge, between the north
-banks. A ``sg13g2_buf_16`` root beside the pin drives a spine of 464 um
-down to a ``sg13g2_buf_16`` hub at (895, 476) um, the middle of the logic
-band. The band and the two gaps between the banks are cut into eight zones,
-four columns (x below 415, 415 to 830, 830 to 1245 and above 1245 um, the
-outer two being the bank columns) by two rows (below and above
-y = 476 um). The hub drives one ``sg13g2_buf_8`` branch at the centre of
-each zone's sinks. Each zone's sinks form groups as at the top: its plain
-registers, its clock gates by the depth of the tree their registers need,
-and each bank's four clock pins, and every group hangs from its zone's
-branch through a ``sg13g2_buf_8`` tap. The tree builder then builds only
-the nets below the taps and behind the gates, with ``sg13g2_buf_8`` inside
-and ``sg13g2_buf_4`` at the leaves, and its own root buffer below each tap
-is taken out again, so that the tap drives the first level itself. The
-spine, the hub's net and the branches' nets are Metal4 and Metal5 at twice
-the minimum width and spacing (0.40 and 0.42 um), and every other clock net
-except the leaves stays on Metal4 and Metal5 too.
-
-No net needs a repeater for its length. At 0.26 ohm/um and 0.1 fF/um, a
-500 um branch of the hub's net is 130 ohm and 50 fF, a wire delay of about
-3 ps, while the buffer driving it needs 0.14 to 0.18 ns for its load.
-Every stage is therefore set by its fanout and load, and the depth follows
-from the fanout limit of eight. The hub drives eight branches, a branch up
-to five taps, and the tree builder's levels hold at most eight. At about
-0.15 ns a stage at the slow corner, the pin reaches a tap's output in about
-0.75 ns through root, hub, branch and tap, and a plain register, two or
-three levels below its tap, at about 1.05 ns.
-
-Clock gates take longer. The placer leaves a gate by the logic of its
-enable, often at one end of its registers, so each gate is moved to the
-centre of its registers before the tree is built. A gate with up to 64
-registers still puts a root buffer and two or three levels behind the tree
-that feeds it, and one with more, or whose registers spread over more than
-500 um (the angle table's words span the band), three or more. Those
-deepest groups tap the spine beside the hub, two stages ahead of the
-branches, which brings them to about 1.4 ns. Delay cells (``sg13g2_buf_1``)
-then bring every group to the latest one, summed over the slow and fast
-corners, as at the top. The mean arrival at the partition's registers is
-therefore about 1.4 ns at the slow corner, 0.95 ns at the typical corner
-and 0.65 ns at the fast corner, against 1.955, 1.244 and 0.846 ns in
-release 1.2.
-
-The banks' clock pins come slightly ahead of their registers: their groups
-are balanced to 0.3 ns (summed over the slow and fast corners) before the
-target, about 0.2 ns at the slow corner. In release 1.2 each bank's clock
-was 0.32 ns behind its read register at the slow corner, and the read path
-from ``A_DOUT`` (6.2 to 6.9 ns after the clock) kept 0.73 ns of slack,
-the loop from the read register to the port B inputs 1.22 ns. With the
-clock 0.2 ns ahead, the read path gains about 0.5 ns and the loop keeps
-about 0.7 ns. Hold at the macro inputs (0.75 to 0.85 ns) gains the same
-0.5 ns.
+A tree drawn from the floorplan, with a spine and hub in the middle of the
+logic band and a branch for each of eight zones, cut the clock power to
+4.93 mW in a routed trial. It missed setup by 0.035 ns and the mean arrival
+of 1.50 ns that it aimed at (1.634 ns), so the partition keeps the stock
+tree (design review, Partition clock tree of release 1.3).
 
 Resets
 ------
@@ -271,8 +227,9 @@ After ``rst_n`` rises the core leaves reset on the second ``clk`` edge. The
 partitions then sweep their banks to zero through port B, 512 cycles with all
 banks at once, with ``vin_ready`` low. ``pix_ready`` rises no later than 540
 ``clk`` cycles after ``rst_n`` rises, and the engine then discards beats until
-one with ``pix_sof``. AXI transfers are accepted again from the first
-``aclk`` edge at which both synchronized resets are released.
+one with ``pix_sof``. The AXI readies rise at the first ``aclk`` edge after
+both synchronized resets have released, and the first transfer moves on the
+``aclk`` edge after that.
 
 Resets alone:
 
@@ -327,10 +284,16 @@ Readout        Raises ``rd_start``, feeds ``u_vote_0`` the zero stream and
                collects 16 records from ``u_vote_3``
 =============  ===============================================================
 
-An MBIST request is taken in Wait, so a request during a frame waits for the
-end of its readout. ``pix_sof`` is accepted in Wait only when no MBIST run is
-pending; the configuration load (see the interface's configuration commit)
-happens in the cycle that accepts it.
+An MBIST run starts in Wait, so a request during a frame waits for the end
+of its readout. The engine takes ``pix_sof`` from its input buffer in Wait
+only when no MBIST run is pending or running and not in the cycle in which
+a run ends, since Wait then turns to Sweep. The configuration load (see the
+interface's configuration commit) happens in the cycle that takes it. A
+frame whose ``pix_sof`` the engine took from the buffer at the edge at which
+a request became pending starts first, and the run waits for its readout. A
+``pix_sof`` that the port took at that edge waits in the buffer, and its
+frame starts after the run and the sweep that follows it, with the set that
+is staged and committed then.
 
 A marker error in Stream aborts the frame: the engine stops the convolution
 at once, skips the flush row, sends the end-of-frame token, and runs the
@@ -549,7 +512,8 @@ windows, so it streams at up to one beat a cycle, and a 1024 x 12 frame
 streams in about 46,000 cycles (3,747 cycles per 1000 pixels on the virus
 frame in run T15). The flush row adds 4,096 cycles and the readout about 600, which are
 reported apart from the streaming figure. The limit is 4,100 cycles per 1000
-pixels from the first to the last accepted beat.
+pixels from the first to the last accepted beat. At other lane counts the
+limit scales by ceil(40 / ``LANES``) / 4.
 
 Each partition takes one vote every two cycles, twice the highest vote rate
 of one per pixel.

@@ -97,8 +97,13 @@ if {[info exists clock_trunk] && $trunk_route_rounds} {
   global_route -start_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
 
   # Delay cells that routing made too many come out first
+  # Nets that the trim destroyed leave the incremental router's state
+  # behind the netlist, and the balance's first estimate then stopped with
+  # EST-0104, so the router closes its round on the trim and opens another.
   if {[trunk::trim $clock_trunk $trunk_early]} {
+    global_route -end_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
     estimate_parasitics -global_routing
+    global_route -start_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
   }
   trunk::balance $clock_trunk $balance_buffer $trunk_route_rounds global_routing $trunk_early
   detailed_placement

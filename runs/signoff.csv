@@ -45,14 +45,14 @@ lde_vote,cell_area_um2,554098
 lde_vote,core_area_um2,1.538e+06
 lde_vote,die_area_um2,1.57744e+06
 lde_vote,excepted_endpoints,7574
-lde_vote,exceptions,8
+lde_vote,exceptions,7
 lde_vote,hold_slack_ns,0.017259
 lde_vote,max_delays_ns,3.97
 lde_vote,period_ns,8.47
 lde_vote,power_mw,26.3413
 lde_vote,setup_slack_ns,0.03101
 lde_vote,synth_cells,26147
-lde_vote,timed_endpoints,35895
+lde_vote,timed_endpoints,39772
 lde_vote,wire_length_um,1.83184e+06
 lde_vote_ir,bench_workload_end_ns,420747
 lde_vote_ir,bench_workload_start_ns,4429.8

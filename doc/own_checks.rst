@@ -544,10 +544,10 @@ Step                        Passes when
 
 Up to release 1.2 the stored side was H5's, the hot-spot ECO of release 1.0,
 since those releases rebuilt 1.0's partition bit for bit up to that ECO.
-Release 1.3 builds the partition with a new clock tree, so its cells and
-placement differ from H5's and that digest no longer applies. What the
-check must show is unchanged: the antenna ECO moves, resizes, adds and
-removes no cell and touches no base layer.
+Since release 1.3 the stored side is the same build's ``7_ir``, so the
+check holds for any partition that the flow builds. What it must show is
+unchanged: the antenna ECO moves, resizes, adds and removes no cell and
+touches no base layer.
 
 The bad copies come from ``tests/base_layers/bad_inputs.py``: one with the
 first logic cell placed in orientation N moved east by one site (0.48 um),
@@ -630,3 +630,25 @@ fail on that macro alone, with fail bit 10 set.
 Run it with ``tests/netlist_mbist/run.sh`` (about five minutes, most of it
 the Verilator build) and see it fail with ``tests/netlist_mbist/run.sh
 --stuck``.
+
+Stage stamps
+------------
+
+A flow stage reruns when the content stamp of its inputs changes, so every
+project file that the stage's scripts source, run or read must be in its
+stamp. ``tests/stamp_inputs.py`` reads make's database, finds each stage of
+either level that depends on a stamp, and follows its scripts through every
+path under ``flow/``, ``constraints/`` and ``scripts/`` that they name
+outside comments, the level put in for ``$level``. A path chosen by another
+variable matches every tracked file that fits it, so a script sourced only
+at some setting counts too. Files of the kit, the flow's platform and the
+build folder are left out. The check fails on any file that a stamp lacks,
+on a stage whose script it cannot find and on a named file that does not
+exist. CI runs it with ``make ci``.
+
+On the Makefile before the stamps were completed it failed with three
+files: ``flow/clock_trunk.tcl`` in the partition's tree and global-route
+stamps and ``flow/reset_tree.tcl`` in the top's placement stamp
+(``runs/release_1_3/stamp_inputs_d710ac6.txt``). Its self-test
+(``--self-test``) takes the first of these out of a copy of the Makefile
+and must see it fail.

@@ -60,12 +60,12 @@ lde_vote_ir,cell_area_um2,554120
 lde_vote_ir,core_area_um2,1.538e+06
 lde_vote_ir,die_area_um2,1.57744e+06
 lde_vote_ir,excepted_endpoints,7574
-lde_vote_ir,exceptions,8
+lde_vote_ir,exceptions,7
 lde_vote_ir,hold_slack_ns,0.034664
 lde_vote_ir,max_delays_ns,3.97
 lde_vote_ir,period_ns,8.47
 lde_vote_ir,power_mw,26.3989
 lde_vote_ir,setup_slack_ns,0.001576
 lde_vote_ir,synth_cells,26147
-lde_vote_ir,timed_endpoints,35895
+lde_vote_ir,timed_endpoints,39772
 lde_vote_ir,wire_length_um,1.83358e+06

@@ -19,6 +19,17 @@ sdc = ["constraints/lde_vote/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/lde_vote/shift.sdc"]
 
+# In shift mode test_mode routes rst_n from the pin straight to every clear,
+# past the pin register, so that scan controls every reset. Its path from the
+# pin is bounded by a maximum delay (3.97 ns, the partition's share of the
+# top's one core period), which makes it an asynchronous input there. In func
+# and mbist rst_n is sampled by the pin register against clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the pin register so that scan controls every reset; the path from the pin is bounded by one core period from the top's port"
+
 # The partition's own port budgets. Every port is registered inside, and
 # flat timing of the whole design shows that they add up across each boundary.
 [[timing.port]]

@@ -145,8 +145,8 @@ reason = "a new status snapshot is held"
 [[crossing]]
 scheme = "qualified"
 from = ["status_hold"]
-to = ["u_tap.status", "u_tap.waiting"]
-reason = "the snapshot stays still while its toggle crosses, and the TAP copies it only after the toggle is synchronized"
+to = ["u_tap.status", "u_tap.waiting", "u_tap.fall_copied"]
+reason = "the snapshot stays still while its toggle crosses, and the TAP copies it, and reads its bit 19 into waiting and fall_copied, only on a copy after the toggle is synchronized"
 
 # The partition's modules are mutated in its own run, where the bench drives
 # votes at one a cycle and stalls every stream. From the top's pins a vote

@@ -23,13 +23,3 @@ source constraints/lde_top/axil.sdc
 source constraints/lde_top/tap.sdc
 source constraints/lde_top/test.sdc
 source constraints/lde_top/resets.sdc
-
-# scan_en at the tck flops
-# scan_en's budget counts from clk, so the bound of one core period that
-# clocks.sdc puts on the synchronized crossings from clk to tck would also
-# take scan_en's paths to the scan enables of the TAP's flops, which sit on
-# tck at the end of chain 7. In shift all three clocks are pulsed together
-# at 20 MHz, so those paths get tck's period, like every other scan enable:
-# the bound from the port is more specific than the one between the clocks.
-# Their hold checks stay off, as on every path between clk and tck.
-set_max_delay $period(tck) -from [get_ports scan_en] -to [get_clocks tck]

@@ -196,8 +196,8 @@ module lde_frame_ctrl #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !readout_done_q || state == READOUT);
-  assert property (@(posedge clk) disable iff (!rst_n) sof_accept |-> wait_open);
-  assert property (@(posedge clk) disable iff (!rst_n) sof_accept |=> state == STREAM || state == DRAIN);
+  assert property (@(posedge clk) disable iff (!rst_n) !sof_accept || wait_open);
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(sof_accept) || state == STREAM || state == DRAIN);
 
   // counters
   logic [31:0] frame_votes;

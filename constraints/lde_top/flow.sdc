@@ -19,7 +19,8 @@ source constraints/lde_top/resets.sdc
 # Scan controls
 # Sign-off times scan_en in shift mode, which leaves it free: its paths to
 # the scan enables, the clock gates' test enables and the partitions'
-# scan_en pins get the 50 ns period less the 20 ns port budget, 30 ns.
+# scan_en pins get the 50 ns period less the 20 ns port budget, 30 ns
+# (those to the TAP's flops on tck the bound between clk and tck instead).
 # func and mbist hold it at 0, and every mode holds test_mode. At the
 # core period their paths were the flow's worst (run T7) and drew the repair
 # away from the functional ones, so both get shift's 30 ns from the port.

@@ -12,7 +12,10 @@ source constraints/lde_top/clocks.sdc
 # clock gate's test enable and the partitions' scan_en pins are timed
 # against the 50 ns period: scan_en must settle between the last shift edge
 # and the capture edge. The shift paths and the capture paths are both
-# timed at that period.
+# timed at that period. The budget counts from clk, so scan_en's paths to
+# the TAP's flops on tck keep instead the bound of one core period that
+# clocks.sdc puts on paths between clk and tck, which they miss (listed in
+# signoff/pending).
 # Resets straight from the pins, bypassing the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

@@ -50,9 +50,9 @@ Every budget counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin. Each hand-off SDC names
 the register nearest that mean at its corner as the ``-reference_pin`` of
 its port delays, as sign-off does. For example, at the slow corner of
-release 1.2 ``clk`` reaches the registers 2.796 ns after the ``clk`` pin,
-so ``pix_data`` must be stable 2.796 + 3.8 = 6.596 ns after a ``clk`` edge
-at the pin, and ``line_valid`` is valid 8.47 + 2.796 - 4.2 = 7.066 ns after
+release 1.3 ``clk`` reaches the registers 2.804 ns after the ``clk`` pin,
+so ``pix_data`` must be stable 2.804 + 3.8 = 6.604 ns after a ``clk`` edge
+at the pin, and ``line_valid`` is valid 8.47 + 2.804 - 4.2 = 7.074 ns after
 it. The chip's tree must bring the neighbours' registers to the same
 arrival as the block's, within its own skew.
 
@@ -95,36 +95,37 @@ group over the west zone.
    :header-rows: 1
 
    * - Clock
-     - 1.2 slow
-     - 1.2 typical
-     - 1.2 fast
+     - 1.3 slow
+     - 1.3 typical
+     - 1.3 fast
      - 1.1 slow
      - 1.1 typical
      - 1.1 fast
    * - ``clk``
-     - 2.796
-     - 1.817
-     - 1.252
+     - 2.804
+     - 1.829
+     - 1.268
      - 4.551
      - 2.884
      - 1.977
    * - ``aclk``
-     - 2.988
-     - 1.972
-     - 1.395
+     - 3.006
+     - 1.982
+     - 1.400
      - 3.994
      - 2.620
      - 1.874
    * - ``tck``
-     - 1.415
-     - 0.896
-     - 0.598
+     - 1.358
+     - 0.859
+     - 0.571
      - 1.366
      - 0.858
      - 0.565
 
-These are the figures (``func``) that the hand-off manifests of release
-1.2 (its build at ``a66c8a2``) and release 1.1 give. The 1.2 trunk
+These are the figures (``func``) of sign-off on release 1.3 (its build at
+``fe28a9c``, whose hand-off manifests give them too) and of release 1.1's
+hand-off. Release 1.2 gave 2.796, 1.817 and 1.252 ns for ``clk``. The 1.2 trunk
 (specification, Clock tree) feeds the partitions' clock pins at 1.06 to
 1.11 ns at the slow corner (1.1: 2.89 to 3.02 ns), and brings ``clk`` to
 the top's registers 1.76 ns sooner. The first 1.2 build (``58d8474``),
@@ -248,12 +249,12 @@ which is 1.6% at the workload itself. It is shared between the levels,
 because their drops add: 1.0% for ``lde_top`` from the taps to the
 partitions' pins and 0.6% for ``lde_vote`` from its TopMetal1 pins. The
 chip's own drop to the taps comes on top. On the virus frame the top drops
-0.381% (4.570 mV, release 1.2; 0.435% in release 1.1), with each
+0.413% (4.951 mV, release 1.3; 0.381% in release 1.2), with each
 partition drawing 26.4 mW,
 and the partition 0.085% (1.026 mV, run R8), or 0.076% (0.913 mV) with the
 hot-spot ECO (run H5). At the worst bank the two add to 5.57 mV (0.46%) on
-VDD in release 1.1. The top draws 131.8 mW on the virus frame in release
-1.2 (138.4 mW in 1.1), the partitions included.
+VDD in release 1.1. The top draws 132.9 mW on the virus frame in release
+1.3 (131.8 mW in 1.2), the partitions included.
 
 Test
 ----
@@ -383,11 +384,15 @@ every file and the mean clock arrival at each corner.
 Views of the release builds
 ---------------------------
 
-``make handoff`` of release 1.2 ran at commit ``a66c8a2`` with a clean
-tree in its build's clone, on the same checkpoints as below (the top's
-``6_final`` now holds its antenna ECO), and passed every read-back check;
-each manifest names its passing sign-off run and gives the 1.2 clock
-arrival tabulated under Clocks (``runs/release_1_2_build2/handoff.txt``).
+``make handoff`` of release 1.3 ran at commit ``fe28a9c`` with a clean
+tree in its build's clone, on the checkpoints named below, and passed every
+read-back check. The partition's manifest names its passing sign-off run;
+the top's names its run ``lde_top_ir`` with that run's verdict, SIGNOFF
+FAIL, whose one miss is the listed shift timing of ``scan_en`` at the TAP's
+``tck`` flops (README), and both give the 1.3 clock arrival tabulated
+under Clocks (``runs/release_1_3/handoff.txt``). Release 1.2's hand-off,
+at ``a66c8a2``, passed its read-back checks with both runs passing
+(``runs/release_1_2_build2/handoff.txt``).
 The first 1.2 build's hand-off, at ``58d8474``, passed too
 (``runs/release_1_2/handoff.txt``), but that build was not released: one
 antenna gate of its top was over the stricter probe's limit.

@@ -226,7 +226,11 @@ below Metal4 after the ECO stage (``5_3_eco``, ``clk_trunk_4_net`` with
 743 um on Metal3 among them) and 2 after routing (``5_2_route``). On the
 release 1.2 build it fails at both levels, with 14 nets in the top's
 ``6_final`` and 294 of 531 in the partition's ``8_ant``, whose stock tree was
-routed on every layer. It also failed on copies of the specification
+routed on every layer. On the release 1.3 build it passes on the
+partition's ``8_ant``, whose row now allows the stock tree on every layer,
+and fails on the top's ``6_final`` with 7 nets over 50 um below Metal4, the
+longest 62 um, all of them nets behind clock gates
+(``runs/release_1_3/own_misses.txt``). It also failed on copies of the specification
 without its tables, without the partition's row and with a misaligned row,
 and it passed ``5_2_route`` with a copy that lists that database's two nets
 (``runs/clock_1_3/clock_layers_check.txt``).

@@ -118,7 +118,8 @@ and the mean arrival at the top's registers is about 2.7 ns after the tree
 and 2.6 ns after global route (trials K9, release record), against 4.6 ns
 in release 1.0. Release 1.2 (its build at ``a66c8a2``) measures 1.06 to
 1.11 ns at the partitions' pins and 2.796 ns (typical 1.817, fast 1.252) at
-the top's registers after routing and extraction, in sign-off. Its ECO stage routes
+the top's registers after routing and extraction, in sign-off, and release
+1.3 (its build at ``fe28a9c``) 2.804 ns (typical 1.829, fast 1.268). Its ECO stage routes
 some clock nets again below Metal4, the east segment from ``clk_trunk_4``
 among them, which this section does not intend (README, Open). ``aclk`` is
 brought to the mean arrival of ``clk`` by buffers at its pin, summed over

@@ -132,6 +132,20 @@ T20    lde_top   1.2        a66c8a2     +0.139    n/a       +0.032     n/a      
                  release
                  build,
                  sign-off
+R14    lde_vote  1.3        792cb6d     +0.002    n/a       +0.035     n/a       0        554,120          release_build.rst
+                 release    (flow to
+                 build      views),
+                 (8_ant),   fe28a9c
+                 sign-off   (sign-off)
+T21    lde_top   1.3        a2d2956     +0.288    n/a       +0.029     n/a       0        483,567          release_build.rst
+                 release    (to the
+                 build,     tree),
+                 sign-off   bafb3cc
+                            (from
+                            global
+                            route),
+                            fe28a9c
+                            (sign-off)
 K1-K8  lde_top   tree and   594367b     n/a       n/a       n/a        n/a       not run  n/a              clock_tree_1_2.rst
                  global     and
                  route      before

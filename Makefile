@@ -61,7 +61,7 @@ $(VOTE)/pdn.stamp: flow/pdn.tcl flow/lde_vote/pdn.tcl $(COMMON) $(VOTE_SETTINGS)
 $(VOTE)/3_pdn.odb: $(VOTE)/2_floorplan.odb $(VOTE)/pdn.stamp
 	$(call openroad_stage,lde_vote,flow/pdn.tcl,pdn)
 
-$(VOTE)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl $(wildcard flow/lde_vote/place.tcl) $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/place.stamp: flow/place.tcl flow/pin_diodes.tcl flow/scan_chains.tcl flow/reset_tree.tcl $(wildcard flow/lde_vote/place.tcl) $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/4_place.odb: $(VOTE)/3_pdn.odb $(VOTE)/place.stamp
@@ -164,7 +164,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/lde_top/pdn.tcl $(COMMON) $(TOP_SETTINGS) FO
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 	$(call openroad_stage,lde_top,flow/pdn.tcl,pdn)
 
-$(TOP)/place.stamp: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/place.stamp: flow/place.tcl flow/pin_diodes.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/lde_top/place.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp

@@ -40,7 +40,17 @@ estimate_parasitics -placement
 repair_design
 size_output_drivers
 repair_timing -setup -skip_last_gasp
+
+# Antenna diodes at the pins of the level's hardened blocks, legalized with
+# the rest and then fixed beside their pins (flow/pin_diodes.tcl)
+if {[info exists pin_diode_masters]} {
+  source flow/pin_diodes.tcl
+  pin_diodes::insert $pin_diode_masters $antenna_diode $macro_halo
+}
 detailed_placement
+if {[info exists pin_diode_masters]} {
+  pin_diodes::fix
+}
 optimize_mirroring
 check_placement
 

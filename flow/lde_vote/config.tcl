@@ -54,6 +54,13 @@ set synchronizer_first_stage {}
 set repair_dont_use {}
 set place_density 0.60
 
+# Antenna diodes
+# Every signal input of a bank gets a diode in front of its pin, and every
+# gate that a bank's output drives one beside it, because the gates and
+# wires inside the banks are seen neither by the router nor by its antenna
+# repair (flow/pin_diodes.tcl).
+set pin_diode_masters $sram_masters
+
 # Reset tree
 # The clears of all 3,786 flops hang on the bypass mux. Leaves drive eight
 # clears each, and the levels above span ever longer wires, so they take

@@ -574,12 +574,18 @@ of a limit, and every gate above 90%. It fails on any gate at or over a
 limit (cumulative metal ratio 200, cumulative via ratio 20), on a gate that
 the deck marks under any other rule, on a value it cannot parse, and when
 the deck or its report cannot be read. In ``make signoff`` it runs on the
-released partition (``antenna_strict_vote_ir``, ``8_ant.gds``) and on the
-top's GDS with that partition (``antenna_strict_top_ir``, the top's
-``7_ir.gds``), which must pass, and on this build's hot-spot ECO before the
-antenna ECO (``antenna_strict_catches_h5``, ``7_ir.gds``), where it must
-fail: that step passes only when the probe prints a ``FAIL`` line and exits
-with an error.
+partition's layout that ``lde_vote`` signs off (``antenna_strict_vote``,
+``6_final.gds``), on the released partition (``antenna_strict_vote_ir``,
+``8_ant.gds``) and on the top's GDS with that partition
+(``antenna_strict_top_ir``, the top's ``7_ir.gds``), which must pass. Its
+bad input is a copy of this build's ``6_final.gds`` in which
+``scripts/strip_diodes.py`` removes every Activ shape of the diode cell
+``sg13g2_antennanp``, so that the diodes keep their metal and lose their
+diffusion (``antenna_strict_no_diodes``); on it the probe must fail
+(``antenna_strict_catches_no_diodes``): that step passes only when the
+probe prints a ``FAIL`` line and exits with an error. The script that
+strips the diodes fails when the cell, its Activ shapes or its placements
+are missing.
 
 Scan shift simulation
 ---------------------

@@ -156,12 +156,17 @@ if [[ $PART == all || $PART == antenna_vote ]]; then
     "$BUILD/lde_vote/8_ant.def" lde_vote "$BUILD/own/base_layers_7_ir.json"
   own_step base_layers_catches tests/base_layers/run.sh "$BUILD/lde_vote/8_ant.gds" "$BUILD/lde_vote/8_ant.def" \
     lde_vote "$BUILD/own/base_layers_7_ir.json" "$BUILD/own/base_layers_test"
-  # The stricter antenna probe passes the released partition and still
-  # marks the hot-spot ECO's layout before the antenna ECO.
+  # The stricter antenna probe passes the partition's layout that lde_vote
+  # signs off (6_final) and the released one (8_ant), and marks a copy of
+  # 6_final whose antenna diodes have lost their diffusion.
+  own_step antenna_strict_vote scripts/antenna_strict.sh "$BUILD/lde_vote/6_final.gds" lde_vote \
+    "$BUILD/own/antenna_strict_vote" "$THREADS"
   own_step antenna_strict_vote_ir scripts/antenna_strict.sh "$BUILD/lde_vote/8_ant.gds" lde_vote \
     "$BUILD/own/antenna_strict_vote_ir" "$THREADS"
-  own_step antenna_strict_catches_h5 expect_fail "ANTENNA STRICT PASS" scripts/antenna_strict.sh \
-    "$BUILD/lde_vote/7_ir.gds" lde_vote "$BUILD/own/antenna_strict_h5" "$THREADS"
+  own_step antenna_strict_no_diodes "$PYTHON_EXE" scripts/strip_diodes.py "$BUILD/lde_vote/6_final.gds" \
+    "$BUILD/own/no_diodes.gds"
+  own_step antenna_strict_catches_no_diodes expect_fail "ANTENNA STRICT PASS" scripts/antenna_strict.sh \
+    "$BUILD/own/no_diodes.gds" lde_vote "$BUILD/own/antenna_strict_no_diodes" "$THREADS"
   [[ $PART == antenna_vote ]] && keep_part antenna_vote
 fi
 

@@ -721,7 +721,19 @@ proc trunk::balance {clock master rounds parasitics {early {}}} {
       incr at_points $count
     }
     if {!($at_taps + $at_points)} continue
-    estimate_parasitics -$parasitics
+    if {$parasitics eq "global_routing"} {
+      # In the global-route stage the balance runs inside the router's
+      # incremental round, where an estimate from global routes can stop
+      # with EST-0104 (inconsistent parasitics state). The round is closed,
+      # so that the new cells' nets are routed before the estimate, and
+      # opened again for the next round.
+      global out
+      global_route -end_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
+      estimate_parasitics -global_routing
+      global_route -start_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
+    } else {
+      estimate_parasitics -$parasitics
+    }
     set before [dict map {point corners} $means {tcl::mathop::+ {*}[dict values $corners]}]
     set means [dict remove [arrivals $clock] {*}$trunk_free]
     puts "Arrivals after round [expr {$round + 1}] ($at_taps buffers ahead of gated taps, $at_points ahead of points)"

@@ -1,4 +1,13 @@
-# Last hold fixes on the partition's routed database (5_3_eco to 5_4_fix)
+# Last setup and hold fixes on the partition's routed database (5_3_eco to
+# 5_4_fix)
+#
+# A net that the ECO's setup repair changed is timed on an estimate until it
+# is routed, and a long one can come out slower than its estimate. So each
+# endpoint inside the level that comes within fix_setup_margin of slow-corner
+# setup on the ECO's extracted parasitics takes a buffer right after the
+# slowest stage of its worst path, where that stage takes over
+# fix_setup_stage: the driver then sees a stub, and the buffer drives the
+# wire.
 #
 # A delay cell goes in front of each endpoint inside the level that misses
 # hold at the fast corner, or comes within the margin, on the ECO's
@@ -9,7 +18,7 @@
 # timing views stay as they are, and so are asynchronous clears and sets,
 # which belong to the reset trees. Only the new cells move; the nets that
 # they split are routed again. The stage fails when an endpoint is still
-# short after it, or when it made setup negative.
+# short of hold after it, or when setup ends negative and worse than it was.
 
 source flow/open.tcl
 set ::clock_tree_built 1
@@ -24,6 +33,11 @@ file mkdir $out/reports
 set fix_hold_margin 0.010
 set fix_hold_setup_keep 0.50
 set fix_hold_cell sg13g2_dlygate4sd1_1
+# Setup: endpoints under this slack at the slow corner, stages slower than
+# this, in ns, and the buffer
+set fix_setup_margin 0.10
+set fix_setup_stage 0.60
+set fix_setup_cell sg13g2_buf_8
 
 proc report_corners {title} {
   puts "$title"
@@ -59,6 +73,63 @@ global_route -start_incremental -congestion_report_file $out/reports/congestion_
 set before [instance_state]
 
 # Endpoints short of hold
+
+# Setup fixes
+set setup_fixed {}
+set setup_skipped {}
+set setup_nets {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $fix_setup_margin] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {[string first / $start] < 0 || [string first / $end] < 0} {
+    lappend setup_skipped [format "%s to %s %.4f ns: a port path" $start $end $slack]
+    continue
+  }
+  set previous ""
+  set slowest 0.0
+  set slowest_pin ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set stage [expr {$arrival - $previous}]
+      if {$stage > $slowest} {
+        set slowest $stage
+        set slowest_pin $pin
+      }
+    }
+    set previous $arrival
+  }
+  if {$slowest_pin eq "" || $slowest < $fix_setup_stage} {
+    lappend setup_skipped [format "%s to %s %.4f ns: slowest stage %.3f ns" $start $end $slack $slowest]
+    continue
+  }
+  set net [get_nets -of_objects $slowest_pin]
+  set net_name [get_full_name $net]
+  if {$net_name in $setup_nets} {
+    lappend setup_fixed [format "%s to %s %.4f ns: %s already buffered" $start $end $slack $net_name]
+    continue
+  }
+  lappend setup_nets $net_name
+  lassign [[sta::sta_to_db_pin $slowest_pin] getAvgXY] found x y
+  set index [llength $setup_nets]
+  insert_buffer -buffer_cell $fix_setup_cell -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name setup_fix_$index -net_name setup_fix_${index}_net
+  lappend setup_fixed [format "%s to %s %.4f ns: %s after %s (%.3f ns)" $start $end $slack \
+    setup_fix_$index [get_full_name $slowest_pin] $slowest]
+}
+set report [open $out/reports/fix_setup.txt w]
+puts $report "Buffers ($fix_setup_cell) after the slowest stage of paths under $fix_setup_margin ns of slow-corner setup"
+puts $report [join $setup_fixed \n]
+puts $report "Left alone"
+puts $report [join $setup_skipped \n]
+close $report
+puts "Setup fix: [llength $setup_nets] buffers, [llength $setup_skipped] endpoints left alone"
+puts [join $setup_fixed \n]
+
+# Hold fixes
 set fixed {}
 set skipped {}
 set count 0

@@ -181,6 +181,17 @@ partition's abstract LEF and one Liberty view per corner. The views are
 written from the routed partition with propagated clocks and its extracted
 parasitics, and carry no port budgets or drivers.
 
+Each bank's signal inputs have an antenna diode (``sg13g2_antennanp``) in
+front of their pins, just outside the bank's 10 um halo, and each gate that
+a bank's output drives has one beside it; the partition's placement stage
+puts them there and fixes them (``flow/pin_diodes.tcl``), 720 and 192 in
+all. The gates inside a bank are charged by the bank's own wire as well as
+by the wire outside, and a bank's output drivers sit inside it, which the
+router's antenna check does not count. The banks' clock pins have no
+diode. The top puts no such diodes at the partitions' pins or at the line
+buffer's; the stricter antenna probe on the top's GDS, with the
+partition's GDS merged, is the check there.
+
 The view is written with ``test_mode`` free, so the setup arc of the
 ``rst_n`` pin covers both the pin register and the test bypass to the
 clears. OpenSTA's ``write_timing_model`` gives the recovery check through

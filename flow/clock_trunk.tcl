@@ -706,6 +706,15 @@ proc trunk::balance {clock master rounds parasitics {early {}}} {
         dict set shared $parent $count
       }
     }
+    # In the global-route stage the balance runs inside the router's
+    # incremental round, where inserting a cell while the parasitics come
+    # from global routes stops with EST-0104 (inconsistent parasitics
+    # state). The cells go in on placement estimates; the round is then
+    # closed, so that their nets are routed before the estimate from global
+    # routes, and opened again for the next round.
+    if {$parasitics eq "global_routing"} {
+      estimate_parasitics -placement
+    }
     set at_taps 0
     dict for {parent count} $shared {
       pad [dict get $taps $parent] A $count $master
@@ -722,11 +731,6 @@ proc trunk::balance {clock master rounds parasitics {early {}}} {
     }
     if {!($at_taps + $at_points)} continue
     if {$parasitics eq "global_routing"} {
-      # In the global-route stage the balance runs inside the router's
-      # incremental round, where an estimate from global routes can stop
-      # with EST-0104 (inconsistent parasitics state). The round is closed,
-      # so that the new cells' nets are routed before the estimate, and
-      # opened again for the next round.
       global out
       global_route -end_incremental -congestion_report_file $out/reports/congestion_trunk.rpt
       estimate_parasitics -global_routing

@@ -240,7 +240,8 @@ top-early: $(TOP)/1_synth.v
 # Local straps and via stacks where the drop maps peak, on the finished
 # layout, with checkpoints of their own (7_ir) so that the frozen flow's
 # databases stay as they are. The antenna ECO follows it (8_ant): jumpers in
-# the metal layers, with every cell and base layer kept. The top keeps its
+# the metal layers for the gates that its settings name, with every cell and
+# base layer kept; the partition's name none. The top keeps its
 # layout and takes the partition's ECO views and GDS.
 .PHONY: vote-ir top-ir
 vote-ir: $(VOTE)/8_ant.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef
@@ -256,8 +257,8 @@ $(VOTE)/7_ir.odb: $(VOTE)/6_final.gds $(VOTE)/eco_ir.stamp
 $(VOTE)/stream_ir.stamp: flow/stream.tcl flow/platform.tcl $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
-# The hot-spot ECO's own GDS, which the own checks compare with the 1.0
-# release's (H5) and on which the stricter antenna probe must still fail
+# The hot-spot ECO's own GDS, whose base layers the own checks compare with
+# the antenna ECO's
 $(VOTE)/7_ir.gds: $(VOTE)/7_ir.odb $(VOTE)/stream_ir.stamp
 	CHECKPOINT=7_ir GDS=7_ir BLOCK_GDS=7_ir BLOCK_VIEWS=ir/abstract \
 	  $(call openroad_stage,lde_vote,flow/stream.tcl,stream_ir)

@@ -321,6 +321,9 @@ hot-spot ECO keeps every logic cell and connection of the frozen layout;
 its netlist differs only by the antenna diodes of the nets that it routed
 again. The antenna ECO changes metal only: its netlist, base layers and
 placed instances are those of the hot-spot ECO (``doc/own_checks.rst``).
+The partition's antenna ECO names no target, since its banks' pin diodes
+leave no gate at the stricter probe's limit on the hot-spot ECO's layout
+(run R15), so its ``8_ant`` is that layout saved again unchanged.
 
 ===========================  ====================================================
 File                         Contents

@@ -63,6 +63,22 @@ proc placement_signature {} {
 
 source flow/antenna_nets.tcl
 
+# A level may name no target: the checkpoint is then saved under the new
+# name as it is, with its DEF, netlist and extraction, and the report says
+# so.
+if {![llength $antenna_targets]} {
+  set report [open $out/reports/eco_antenna.txt w]
+  puts $report "No antenna target: $antenna_from saved as $antenna_to with no change"
+  close $report
+  puts "No antenna target: $antenna_from saved as $antenna_to with no change"
+  save_checkpoint $antenna_to
+  write_def $out/$antenna_to.def
+  write_verilog $out/$antenna_to.v
+  set ::env(CHECKPOINT) $antenna_to
+  exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 # Targets
 set targets {}
 foreach target $antenna_targets {

@@ -1,34 +1,16 @@
 # lde_vote: antenna ECO settings
 #
-# Each target is a gate's pin, named from the layout by
+# Each target would be a gate's pin, named from the layout by
 # scripts/antenna_gate_pins.py, with the layer J on which its net's driver
-# joins it. They are every gate that the stricter antenna probe
-# (scripts/antenna_strict.sh) put above 90% of its limit of 200 on the
-# hot-spot ECO's GDS as release 1.0 builds it (run H5): ratio, then the
-# layers that carry it. In every one the ratio stops growing at J.
-set antenna_targets {
-  {{g_bank\[3\].u_bank.u_sram.u_macro} A_BIST_ADDR[8] Metal4}
-  {_34237_ A1 Metal5}
-  {fanout1017 A Metal5}
-  {_42110_ A1 Metal5}
-  {_40181_ A1 Metal5}
-  {{cfg_wdata_q\[28\]$_DFF_PN0_} D Metal5}
-  {_34204_ B1 Metal5}
-  {_43403_ A Metal5}
-  {_43380_ B Metal5}
-  {_43863_ B1 Metal5}
-  {fanout1891 A Metal5}
-  {output568 A Metal5}
-  {_43392_ B Metal5}
-  {_36622_ A1 Metal5}
-  {output525 A Metal5}
-  {output538 A Metal5}
-  {{g_bank\[2\].u_bank.u_sram.u_macro} A_ADDR[5] Metal4}
-}
-# Ratios on H5, in the order above: 256.4 (Metal2 248.6), 200.3 (Metal4
-# 191.4), 198.8, 196.6, 194.6 (Metal4), 193.3 (Metal2 111.7, Metal3 80.0),
-# 191.6, 187.2, 187.0, 186.6, 186.3, 185.7, 185.3, 184.3, 182.7, 182.6
-# (Metal4), 181.8 (Metal2 75.4, Metal3 105.5).
+# joins it. The partition names none. Its banks' inputs and the gates that
+# the banks drive have diodes from placement (flow/pin_diodes.tcl), and the
+# stricter antenna probe (scripts/antenna_strict.sh) finds no gate at its
+# limit of 200 on the hot-spot ECO's GDS (7_ir) of run R15: 40 gate shapes
+# above 90% of it, the highest fanout1017/A at 197.8 (98.9%), then
+# fanout2248/A 197.1, output626/A 196.3 and _38720_/A 195.9; the highest
+# bank pin is g_bank[2] A_ADDR[5] at 182.0. The ECO therefore saves 7_ir as
+# 8_ant unchanged. The settings below apply once a target is named.
+set antenna_targets {}
 
 # Routing cells each way from the pin's cell in which the net keeps no
 # guide below J, so that the rest of the net meets the gate's stack only on

@@ -247,7 +247,7 @@ top-early: $(TOP)/1_synth.v
 vote-ir: $(VOTE)/8_ant.gds $(VOTE)/7_ir.gds $(VOTE)/ir/abstract/lde_vote.lef
 top-ir: $(TOP)/7_ir.gds
 
-$(VOTE)/eco_ir.stamp: flow/extract.tcl flow/eco_ir.tcl flow/lde_vote/eco_ir.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
+$(VOTE)/eco_ir.stamp: flow/extract.tcl flow/eco_ir.tcl flow/electrical.tcl flow/lde_vote/eco_ir.tcl $(COMMON) $(VOTE_SETTINGS) FORCE
 	@$(stamp)
 
 $(VOTE)/7_ir.odb: $(VOTE)/6_final.gds $(VOTE)/eco_ir.stamp

@@ -34,6 +34,8 @@ estimate_parasitics -placement
 read_spef -corner slow $out/6_final_slow.spef
 read_spef -corner fast $out/6_final_fast.spef
 set frozen [report_corners "Frozen layout, extracted"]
+source flow/electrical.tcl
+set frozen_electrical [electrical_violators slow $out/reports/eco_ir_electrical_before.txt]
 
 # Grid of the frozen layout
 # Columns are the TopMetal1 straps, rails the Metal1 followpins.
@@ -243,13 +245,13 @@ if {![dict size $reset_nets]} {
 
 set slack_cache [dict create]
 proc protected {name} {
-  global slack_cache ir_setup_keep ir_hold_keep reset_nets
+  global slack_cache ir_setup_keep ir_hold_keep reset_nets ir_keep_nets
   if {[dict exists $slack_cache $name]} {
     return [dict get $slack_cache $name]
   }
   set keep 0
   set net [[ord::get_db_block] findNet $name]
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $reset_nets $name]} {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $reset_nets $name] || $name in $ir_keep_nets} {
     set keep 1
   } else {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
@@ -556,4 +558,18 @@ dict for {check before} $frozen {
 }
 if {[llength $worse]} {
   error "the hot-spot ECO made timing worse: [join $worse {, }]"
+}
+
+# Nor may it put a pin over its maximum capacitance or slew at the slow
+# corner that was within it: the nets that it routes again can run beside
+# a long net and add their coupling to its load.
+set new_electrical {}
+foreach item [electrical_violators slow $out/reports/eco_ir_electrical.txt] {
+  if {$item ni $frozen_electrical} {
+    lappend new_electrical $item
+  }
+}
+puts "ECO IR: [llength $new_electrical] pins newly over a maximum capacitance or slew at the slow corner"
+if {[llength $new_electrical]} {
+  error "the hot-spot ECO put pins over their limits: [join $new_electrical {, }]"
 }

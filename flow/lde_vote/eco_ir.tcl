@@ -34,3 +34,11 @@ set ir_shortest_piece 10.0
 # slack than this on the frozen layout's extracted parasitics.
 set ir_setup_keep 0.30
 set ir_hold_keep 0.15
+
+# Nets that the ECO never routes again, as it never routes the nets above:
+# a strap in a net's way is shortened instead. _08976_ lies in a strap's way
+# on the frozen layout of run R15; routed again, it ran beside net603
+# (vout_y[2]'s flop to its output buffer and the scan chain, 1.1 mm) and
+# added 36 fF of coupling, which put the flop's pin at 304.2 fF against its
+# limit of 300 at the slow corner in sign-off.
+set ir_keep_nets {_08976_}

@@ -56,16 +56,16 @@ lde_vote,timed_endpoints,39772
 lde_vote,wire_length_um,1.83184e+06
 lde_vote_ir,bench_workload_end_ns,420747
 lde_vote_ir,bench_workload_start_ns,4429.8
-lde_vote_ir,cell_area_um2,554120
+lde_vote_ir,cell_area_um2,560376
 lde_vote_ir,core_area_um2,1.538e+06
 lde_vote_ir,die_area_um2,1.57744e+06
 lde_vote_ir,excepted_endpoints,7574
 lde_vote_ir,exceptions,7
-lde_vote_ir,hold_slack_ns,0.034664
+lde_vote_ir,hold_slack_ns,0.040876
 lde_vote_ir,max_delays_ns,3.97
 lde_vote_ir,period_ns,8.47
-lde_vote_ir,power_mw,26.3989
-lde_vote_ir,setup_slack_ns,0.001576
+lde_vote_ir,power_mw,26.4987
+lde_vote_ir,setup_slack_ns,0.21211
 lde_vote_ir,synth_cells,26147
 lde_vote_ir,timed_endpoints,39772
-lde_vote_ir,wire_length_um,1.83358e+06
+lde_vote_ir,wire_length_um,1.85987e+06

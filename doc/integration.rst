@@ -319,8 +319,11 @@ netlists of ``VOTE_FINAL`` and ``TOP_FINAL``, and its summary, also saved as
 ``build/signoff/summary.txt``, carries the simulation's result line. The
 hot-spot ECO keeps every logic cell and connection of the frozen layout;
 its netlist differs only by the antenna diodes of the nets that it routed
-again. The antenna ECO changes metal only: its netlist, base layers and
-placed instances are those of the hot-spot ECO (``doc/own_checks.rst``).
+again. It stops when its result, extracted, makes a slack negative or a
+negative slack worse, or puts a pin over its maximum capacitance or slew
+at the slow corner that the frozen layout kept within it. The antenna ECO
+changes metal only: its netlist, base layers and placed instances are
+those of the hot-spot ECO (``doc/own_checks.rst``).
 The partition's antenna ECO names no target, since its banks' pin diodes
 leave no gate at the stricter probe's limit on the hot-spot ECO's layout
 (run R15), so its ``8_ant`` is that layout saved again unchanged.

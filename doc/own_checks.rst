@@ -498,7 +498,9 @@ Checks of the antenna ECO
 The antenna ECO (``flow/eco_antenna.tcl``) runs at both levels: on the
 finished partition after its hot-spot ECO (checkpoint ``8_ant``), and on
 the top's fix-stage database before finishing (checkpoint ``5_5_ant``,
-settings ``flow/lde_top/eco_antenna.tcl``). The stage itself fails when a
+settings ``flow/lde_top/eco_antenna.tcl``). A level whose settings name no
+target, as the partition's do, gets its input saved unchanged under the
+new name. The stage itself fails when a
 target's gate keeps more than its settings' metal below the jumper layer,
 when the detailed router leaves a violation, when the router's own antenna
 check finds one, when an instance placed before changes or goes, when a new

@@ -146,6 +146,25 @@ T21    lde_top   1.3        a2d2956     +0.288    n/a       +0.029     n/a      
                             route),
                             fe28a9c
                             (sign-off)
+R15    lde_vote  pin        d83a1ba     +0.212    n/a       +0.041     n/a       0        560,376          pin_diodes.rst
+                 diodes     (to the
+                 build      ECO),
+                 (8_ant),   e6eb4bb
+                 sign-off   (fix to
+                            views),
+                            76796e0
+                            (ECOs,
+                            sign-off)
+T22    lde_top   pin        d83a1ba     -0.161    n/a       +0.020     n/a       0        483,338          pin_diodes.rst
+                 diodes     (to
+                 build      place),
+                 (7_ir),    81bbae2
+                 sign-off   (tree to
+                            fix),
+                            76796e0
+                            (antenna
+                            ECO,
+                            sign-off)
 K1-K8  lde_top   tree and   594367b     n/a       n/a       n/a        n/a       not run  n/a              clock_tree_1_2.rst
                  global     and
                  route      before
@@ -294,6 +313,9 @@ Other records:
 * ``fix_repeat.rst``: the top's fix stage run twice from one database with
   its step databases, runs F1 and F2 (``runs/fix_repeat`` holds the step
   checksums and the router's repeat runs).
+* ``pin_diodes.rst``: the antenna diodes at the banks' pins, the build
+  R15 and T22 in six make runs, its antenna figures and verdicts
+  (``runs/pin_diodes`` holds the excerpts and the layout pictures).
 * ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
   (run H1 on R5, run H5 on R8) and the top with its views (run H2 on T10,
   run H6 on T15), with the drop maps before and after.

@@ -9,7 +9,9 @@ two-port SRAMs, and the top (`lde_top`) sends the 16 strongest lines east.
 AXI4-Lite loads the weights and tables, and a memory BIST controller tests
 all 17 SRAMs.
 
-![lde_top routed in the release 1.3 build (T21), with the partition's frozen views: the west zone with the line buffer, then the four partitions](runs/lde_top_routed_1_3.png)
+![lde_top with the partition after its ECOs (7_ir of run T22), drawn from its GDS by scripts/layout_picture.py: the west zone with the line buffer, then the four partitions](runs/pin_diodes/lde_top_7_ir.png)
+
+![lde_vote after its ECOs (8_ant of run R15), drawn from its GDS by scripts/layout_picture.py: the four banks in the corners](runs/pin_diodes/lde_vote_8_ant.png)
 
 The documents are the specification (`doc/spec.rst`), interface
 (`doc/interface.rst`), integration notes (`doc/integration.rst`),
@@ -20,103 +22,130 @@ history, and the run table (`runs/runs.rst`) lists every run.
 
 ## Results
 
-The figures come from the release 1.3 build, signed off at commit
-`fe28a9c` (runs R14 and T21, `runs/release_1_3/`; release record,
-Release 1.3 build (R14, T21)). Its partition is release 1.2's, bit for
-bit; its top was built again with the fixed RTL.
+The figures come from the build with antenna diodes at the banks' pins,
+runs R15 and T22, signed off in run 7 at commit `647bf26` (record
+`runs/pin_diodes.rst`, excerpts in `runs/pin_diodes/`). The partition was
+built again from synthesis; the top's synthesis and placement equal
+release 1.3's, and its stages from the clock tree on were built again with
+the new partition's views. This build is not a release: the top fails
+sign-off.
 
-| Target | Limit | Release 1.3 | Source |
+| Target | Limit | R15 and T22 | Source |
 |---|---|---|---|
-| Sign-off with `--release` | SIGNOFF PASS | `lde_vote` PASS, 29 checks; `lde_vote_ir` (`8_ant`, the hot-spot and antenna ECOs) PASS, 30; `lde_top` and `lde_top_ir` **FAIL**: 28 passed, `slack` and `record` failed on the listed shift miss below | `signoff` |
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.031 ns, `lde_vote_ir` +0.002 ns, top +0.288 ns | sign-off `slack` |
-| Setup, `shift` (scan at 20 MHz, 20 ns port budget) | 0 ns or more | partition +1.684 ns; top **-19.955 ns** at 90 TAP flops on `tck` (`signoff/pending`) | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or more | +0.017, +0.035 and +0.029 ns | sign-off `slack` |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | sign-off passes at both levels (port skew 0.235 and 0.519 ns); own measure at the top: one register 0.519 ns | sign-off `clocks`, `scripts/level_measures.tcl` |
-| Clock-pin slew, typical corner | 150 ps | 62 ps (partition), 120 ps (top) | sign-off `clocks` |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | 0.076% (0.913 mV), 0.413% (4.951 mV) | sign-off `ir` |
-| Power, virus frame | none | 26.4 mW a partition (8.7 mW clock); 132.9 mW in all (12.8 mW the top's clock) | sign-off `power` |
+| Sign-off with `--release` | SIGNOFF PASS | `lde_vote` (`6_final`) PASS, 29 checks; `lde_vote_ir` (`8_ant`, the hot-spot and antenna ECOs) PASS, 30; `lde_top` and `lde_top_ir` **FAIL**: 28 passed, `slack` failed on the `line_ready` miss and the listed shift miss below, `record` on the listed shift figure and on `excepted_endpoints` (8758 against 8754) | `signoff` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.161 ns, `lde_vote_ir` +0.212 ns; top **-0.161 ns**, `line_ready` to `u_line_out`'s output clock gate | sign-off `slack` |
+| Setup, `shift` (scan at 20 MHz, 20 ns port budget) | 0 ns or more | partition +1.664 ns; top **-20.379 ns** at 90 TAP flops on `tck` (`signoff/pending`) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or more | +0.044, +0.041 and +0.020 ns | sign-off `slack` |
+| Port registers near the mean clock arrival | 500 ps (3% with macros) | sign-off passes at both levels (port skew 0.240 and 0.421 ns); own measures pass at both levels | sign-off `clocks`, `scripts/level_measures.tcl` |
+| Clock-pin slew, typical corner | 150 ps | 61 ps (partition), 117 ps (top) | sign-off `clocks` |
+| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | 0.075% (0.897 mV), 0.412% (4.941 mV) | sign-off `ir` |
+| Power, virus frame | none | 26.5 mW a partition (8.7 mW clock); 132.9 mW in all (12.9 mW the top's clock) | sign-off `power` |
+| Capacitance and slew | Liberty's and the SDC's | met at both levels | sign-off `electrical` |
 | Antenna, kit's deck and router | clean | clean at both levels | sign-off |
-| Antenna, stricter probe | no gate at a limit; the ECOs' aim 90% | no gate at a limit; partition highest 89.3%; top highest 99.8%, 53 polygons above 90% | `scripts/antenna_strict.sh` |
-| Clock nets below their layers | specification, Clock tree | partition passes; top **7 nets** over 50 um below Metal4 (52 to 62 um) | `scripts/clock_layers.tcl` |
+| Antenna, stricter probe (macro insides counted, a driver or diode credited from the metal that joins it) | no gate at a limit | no gate at a limit on the partition's `6_final` and `8_ant` (highest 98.9%, `fanout1017/A`; 40 shapes above 90%; highest bank pin 91.0%) and on the top's `7_ir` (highest 98.9%; 100 shapes above 90%) | `scripts/antenna_strict.sh` |
+| Clock nets below their layers | specification, Clock tree | partition passes; top **7 nets** over 50 um below Metal4 | `scripts/clock_layers.tcl` |
 | DRC and LVS of the kit's decks | clean | clean at both levels and both configurations | sign-off `drc`, `lvs` |
 | Lines and branches covered, mutants caught | 100%, 100%, bars | 100%, 100%; 100% and 93.3% of mutants, 90% and 95% of control mutants | sign-off |
 
-Own checks (`runs/release_1_3/summary.txt`): scan shift, netlist MBIST of
-all 17 macros through both ports, the four-state check, the MBIST fault
-runs, TopMetal2 spacing, the drop maps, the base layers and the stricter
-antenna probe with their catches, the partition's measures and clock
-layers pass. Flat timing passes `func` and `mbist` and fails `shift` on
-the same 90 endpoints; the top's measures and clock layers fail as above.
+Own checks (`runs/pin_diodes/summary.txt`): the stricter antenna probe at
+both levels and its catch (the partition's `6_final` with its diodes'
+diffusion removed fails, 134 gate shapes over a limit), the base layers
+and their catch, scan shift, netlist MBIST of all 17 macros through both
+ports, the four-state check, the MBIST fault runs, TopMetal2 spacing, the
+drop maps, the level measures at both levels and the partition's clock
+layers pass. Flat timing fails `func` and `mbist` on the top's
+`line_ready` path and `shift` on the 90 TAP endpoints; the top's clock
+layers fail as above.
 
 ## Closed and open
 
 Closed:
 
+* The antenna fault inside bank 3's macro behind `A_BIST_ADDR[8]`
+  (`net3814`, 258 on Metal3 against 200, on the partition built at
+  `e31526c`): the partition's placement puts an `sg13g2_antennanp` in
+  front of every signal input of each bank and beside every gate that a
+  bank's output drives (`flow/pin_diodes.tcl`; 720 and 192 on R15). On
+  R15's `6_final.gds`, which `lde_vote` signs off, the stricter probe
+  finds no gate at a limit; that pin is below half of it, and the highest
+  bank pin is `g_bank[2]`'s `A_ADDR[5]` at 182.0. `make signoff` runs the
+  probe on `6_final.gds` and `8_ant.gds`, and on a copy of `6_final.gds`
+  whose diodes lose their diffusion, where it must fail.
+* The partition's antenna ECO names no target, since the targets of
+  release 1.0's layout no longer fit; `8_ant` is the hot-spot ECO's
+  layout saved again.
+* The top's antenna ECO targets `hold4112/A`, at 203.0 on T22's layout
+  before it; on the final top no gate is at a limit.
+* The hot-spot ECO fails when it puts a pin over its maximum capacitance
+  or slew (`flow/electrical.tcl`), and it no longer routes `_08976_`,
+  whose new route had put `vout_y[2]`'s flop at 304.2 fF against 300.
+* `lde_vote_ir`'s figures in `runs/signoff.csv` come from a whole run with
+  `--record` on R15's `8_ant`, which passed with the kit's extra DRC rules
+  (`runs/pin_diodes/vote_ir_record.txt`).
+* The partition's fix stage buffers the slowest stage of paths within
+  0.1 ns of setup; the top's trunk balance no longer stops global route
+  with EST-0104.
 * Specification, interface, review table and integration notes, matched to
-  the released design, with the port rules of this release (the abort's
-  extra beat, the AXI refusal and first transfer after reset, the
-  configuration load of a waiting `pix_sof`, `pix_ready` around MBIST,
-  `MBIST_CTRL` and `MBIST_START` reads, `tck` after Update-DR, counter
-  updates, throughput at other lane counts).
-* The frame lost at the end of an MBIST run: Wait no longer opens while
-  the done pulse is high (`lde_frame_ctrl`), and the specification's Frame
-  flow says where such a frame goes. The top bench's `mbist` run has a
-  frame's `pix_sof` taken on the edge that accepts the MBIST request.
-* The TAP stuck after `rst_n` during a request's crossing: `waiting` also
-  clears on the second status copy after the acknowledge has fallen
-  (`lde_tap`). The top bench's `mbist_resets` run resets the core at 12 to
-  30 cycles after Update-DR. Both tests failed on the RTL before the fixes
-  (`runs/release_1_3/bench_before_fix.txt`).
-* The partition's stamps list `flow/clock_trunk.tcl`, and
-  `tests/stamp_inputs.py` (in CI) checks at both levels that every script
-  a stage sources is in its stamp.
-* `scan_en` is timed in shift at both levels, with the constraints'
-  comments saying what sign-off does; the partition meets it.
+  the design, with the port rules of release 1.3.
 * Bit-exact reference model; full-size RTL of both levels; self-checking
   benches at 100% of lines and branches with mutants above both bars;
   constraints by mode; the flow of both levels from synthesis to GDS with
   the hot-spot and antenna ECOs; `make handoff` with read-back checks.
-* Releases 1.1 (`064f0a6`) and 1.2 (`a66c8a2`), signed off and handed off
-  (release record, Release history).
+* Releases 1.1 (`064f0a6`), 1.2 (`a66c8a2`) and 1.3 (`fe28a9c`) (release
+  record, Release history).
 
 Open:
 
+* The top's setup in `func` and `mbist`: **-0.161 ns** at the slow corner
+  from `line_ready` to the clock gate of `u_line_out`'s skid output. The
+  port's net carries 412 fF to its input buffer (1.05 ns), and
+  `_24471_` (`a21oi_1`) drives 105 fF with a 1.35 ns slew
+  (`runs/pin_diodes/top_worst_path.txt`). Release 1.3's top met `func` by
+  +0.288 ns; this build's tree and routes are new. Not worked on here.
 * `signoff/pending`: the top's shift setup of `scan_en` at the scan
-  enables of the TAP's 90 flops on `tck`. Its 20 ns budget counts from
-  `clk`, and the requirements make `tck` asynchronous, so these paths keep
-  the specification's bound of one core period between the clocks
-  (8.47 ns), which an input with a 20 ns budget cannot meet. Timed against
-  `tck`'s edges in a trial, every one met but `tap_tdo`, a falling-edge
-  flop, by -0.281 ns (`runs/release_1_3/scan_en_tck.txt`). `record` fails
-  on the same figure (row in `signoff/pending`).
-* The top's level measures: `u_line_buf.u_mbist_if.port_data`, in
-  `rst_n`'s fan-out, lies 0.519 ns from `clk`'s mean at the slow corner,
-  19 ps outside the window; sign-off's `clocks` check passed.
-* The top's clock layers: 7 nets behind clock gates keep 52 to 62 um below
-  Metal4.
+  enables of the TAP's 90 flops on `tck` (-20.379 ns). Its 20 ns budget
+  counts from `clk`, and the requirements make `tck` asynchronous, so
+  these paths keep the specification's bound of one core period between
+  the clocks (8.47 ns), which an input with a 20 ns budget cannot meet.
+  Timed against `tck`'s edges in a trial on release 1.3, every one met but
+  `tap_tdo`, a falling-edge flop, by -0.281 ns
+  (`runs/release_1_3/scan_en_tck.txt`).
+* The top's `record`: `setup_slack_ns` on the shift miss (pending row) and
+  `excepted_endpoints` 8758 against the recorded 8754. The top's figures
+  were not recorded again: a whole run without `RELEASE` runs the kit's
+  extra DRC rules, which take hours at the top.
+* The top's clock layers: 7 nets behind clock gates keep more than 50 um
+  below Metal4.
 * `signoff/pending` keeps one 'tool:' row: the detailed router at eight
   threads routed the top's fix stage differently in one of four runs from
-  one database (`runs/fix_repeat.rst`).
+  one database (`runs/fix_repeat.rst`). Tried again in this build: one
+  more run from T22's ECO database wrote T22's `5_4_fix.odb` bit for bit,
+  which does not show that it always repeats.
 * The partition's 1.3 clock tree is deferred. Its procedures
   (`trunk::build_branches` in `flow/clock_trunk.tcl`, `gates_to_registers`
   in `flow/cts.tcl`) stay in the flow, used by no level's configuration;
   they last ran routed in trial C9 at `8252a54`
-  (`runs/clock_tree_1_3.rst`). No ECO script became unneeded: the 1.3
-  build runs every one.
+  (`runs/clock_tree_1_3.rst`).
 
 Weaknesses and items not checked:
 
-* Release 1.3 was built in nine make runs in one clean folder, with `-o`
-  keeping stages whose stamps changed only where a repeat or a
-  comment-only diff showed the same output (release record, Release 1.3
-  build (R14, T21)); not in one run from an empty folder.
-* The top's antenna ECO still names its targets from the first 1.2 build's
-  probe. On the 1.3 top the highest gate is at 99.8% of its limit
-  (`_23204_/B1`), above the ECO's aim of 90%
-  (`runs/release_1_3/antenna_strict_top.txt`).
-* The top's recorded figures (`runs/signoff.csv`) are T17's apart from the
-  constraint counts; a whole run without `RELEASE` runs the kit's extra DRC
-  rules, which take hours at the top, so they were not renewed.
+* The top has no pin diodes: its configuration sets none for the
+  partitions' or the line buffer's inputs. The stricter probe on the top's
+  GDS is its check; 100 gate shapes lie above 90% of the limit there, the
+  highest at 98.9%.
+* On the partition 40 gate shapes lie above 90% of the limit, the highest
+  at 98.9% (`fanout1017/A`), with no ECO target; the top's antenna ECO
+  names four targets from the 1.2 build and one from T22.
+* The stricter probe counts a diode only from the metal that joins it;
+  it is this project's derived deck, not the kit's, which passes these
+  layouts too.
+* The antenna ECO's own slack report counts the top's port budgets from
+  another register than sign-off and the fix stage do (-0.603 ns against
+  the fix stage's -0.093 ns on the same database); its check compares
+  like with like, before and after.
+* R15 and T22 were built in six make runs in one clean folder, with `-o`
+  on three stamps whose change does not reach the stage
+  (`runs/pin_diodes.rst`); not in one run from an empty folder.
 * Neither sign-off nor the project checks electromigration.
 * The top's DRC ran the kit's main rules only, as a release of over 10,000
   cells does. Density was not checked, and no metal fill is drawn.
@@ -124,9 +153,9 @@ Weaknesses and items not checked:
   carries no power.
 * The partition is 80% over its cell estimate (`runs/synthesis_lanes.rst`).
 * Release 1.0's top does not rebuild from its commit (release record).
-* `.ci/run` passed in 7 min 10 s on a clean clone of `fe28a9c` with an
-  empty `HOME`, beside the release build's hand-off; the commits after it
-  change documents and records only.
+* `.ci/run` passed in 643 s on a clean clone of `647bf26` with an empty
+  `HOME`, beside run 7; the commits after it change documents and records
+  only.
 
 ## Building and testing
 

@@ -302,16 +302,23 @@ read_parasitics 5_4_fix {}
 report_corners "Electrical fixes routed, extracted"
 
 # Timing repair
-# Setup is repaired by sizing alone, which changes no connection. Hold
-# buffers keep the setup margin.
+# Setup is repaired by sizing and by buffering; the repair's new cells and
+# nets are legalized and routed with the hold buffers. In run T22 sizing
+# alone left the line_ready path to u_line_out's output clock gate at
+# -0.094 ns, behind an a21oi_1 that drove 105 fF. Hold buffers keep the
+# setup margin.
+proc repair_setup {margin} {
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -setup_margin $margin -repair_tns 100
+}
+
 proc repair_hold_round {title} {
   global out port_nets eco_fix_setup_margin eco_fix_hold_margin
   global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
   set before [instance_state]
   set_dont_touch [get_nets $port_nets]
   if {$title eq "first"} {
-    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-      -setup_margin $eco_fix_setup_margin -repair_tns 100
+    repair_setup $eco_fix_setup_margin
   }
   repair_timing -hold -hold_margin $eco_fix_hold_margin -setup_margin $eco_fix_setup_margin
   unset_dont_touch [get_nets $port_nets]
@@ -329,5 +336,64 @@ repair_hold_round first
 if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0} {
   repair_hold_round second
 }
+
+# Setup gate
+# The stage passes on no layout with a setup violation in a mode that
+# sign-off holds to setup: each mode of eco_fix_gate_modes is timed at the
+# slow corner with that corner alone loaded, as sign-off does
+# (flow/setup_gate.tcl), on the stage's extraction. Where one falls short,
+# a setup round repairs with the margin raised by the shortfall, routes and
+# extracts, and the modes are timed again, up to eco_fix_setup_rounds
+# rounds. A database that still fails is kept as 5_4_fix_failed.odb, so
+# that make does not take it for the stage's output.
+proc setup_gate {} {
+  global out eco_fix_gate_modes
+  set worst {}
+  foreach {mode floor} $eco_fix_gate_modes {
+    set ::env(CHECKPOINT) 5_4_fix
+    set ::env(MODE) $mode
+    set ::env(GATE_FLOOR) $floor
+    if {[catch {exec openroad -no_splash -exit flow/setup_gate.tcl >@ stdout 2>@ stderr}]} {
+      set file [open $out/reports/gate_5_4_fix_$mode.txt]
+      set text [read $file]
+      close $file
+      if {![regexp {Setup gate \S+ \S+ slow: WNS (\S+) ns} $text -> slack]} {
+        error "setup gate for $mode wrote no figures"
+      }
+      lappend worst [expr {$slack - $floor}]
+    }
+  }
+  if {![llength $worst]} {
+    return 0.0
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+proc repair_setup_round {round shortfall} {
+  global out port_nets eco_fix_setup_margin
+  global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  set before [instance_state]
+  set_dont_touch [get_nets $port_nets]
+  repair_setup [expr {$eco_fix_setup_margin - $shortfall}]
+  unset_dont_touch [get_nets $port_nets]
+  fix_step setup_$round
+  report_corners "Setup round $round, routed and estimated"
+  route_changes $before {}
+  extract 5_4_fix
+  read_parasitics 5_4_fix {}
+  report_corners "Setup round $round and routed, extracted"
+}
+
+set shortfall [setup_gate]
+for {set round 1} {$shortfall < 0 && $round <= $eco_fix_setup_rounds} {incr round} {
+  puts [format "ECO fix: setup gate short by %.3f ns, setup round %d" [expr {-$shortfall}] $round]
+  repair_setup_round $round $shortfall
+  set shortfall [setup_gate]
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/reports/fix_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out/reports/fix_hold.txt
+if {$shortfall < 0} {
+  file rename -force $out/5_4_fix.odb $out/5_4_fix_failed.odb
+  error [format "setup gate failed by %.3f ns after %d setup rounds: see reports/gate_5_4_fix_*.txt" [expr {-$shortfall}] $eco_fix_setup_rounds]
+}
+puts "ECO fix: setup gate passed in every mode of [dict keys $eco_fix_gate_modes]"

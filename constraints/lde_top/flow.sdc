@@ -26,6 +26,14 @@ source constraints/lde_top/resets.sdc
 # away from the functional ones, so both get shift's 30 ns from the port.
 # Their hold checks stay.
 set_max_delay 30.0 -from [get_ports {scan_en test_mode}]
+# In shift, scan_en's paths to the TAP's flops on tck keep the bound of one
+# core period between clk and tck after the port's 20 ns budget, which they
+# can't meet (signoff/pending). Here they get 7 ns, which counts from the
+# port reference register's clock edge (2.9 ns after the tree) and ends
+# with the flops' setup time (0.37 ns), so that repair after the tree
+# keeps the wire and buffers from the port under 3.7 ns: in release 1.3's
+# layout they took 5.1 ns.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks tck]
 
 # Reset bypass at the partitions
 # In shift, rst_n must reach every clear within the 8.47 ns bound of

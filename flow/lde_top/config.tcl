@@ -66,6 +66,13 @@ foreach partition {0 1 2 3} {
 set synchronizer_first_stage {*_sync.meta$* *_reset.stage1$*}
 
 # Placement
+# Each port's buffer goes beside its pin after global placement, so that
+# the port's driver model sees only the stub, and repair buffers the wire
+# from the port buffer to its loads. Left where global placement drew them,
+# line_ready's buffer sat at the end of 412 fF of wire behind the port's
+# buf_2 model (1.05 ns at the slow corner, run T22), which no later repair
+# could change, since the fix stage keeps the port nets as they are.
+set port_buffers_at_pins 1
 # Repair buffers drive at least buf_2. Fanout trees of buf_1 cost 0.5 to
 # 0.6 ns a stage at the slow corner on the top's long register-file nets.
 set repair_dont_use {sg13g2_buf_1}
@@ -96,6 +103,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_4
 set hold_margin 0.05
+# Setup repair after the tree keeps a margin on the placement estimates,
+# since routed and extracted wires came out slower on the top's long port
+# and clock-gate enable paths (run T22)
+set repair_setup_margin 0.1
 # Setup repair works on the worst 5% of the violating endpoints. With the
 # core clock's skew, repair at global route made no progress in 7 minutes
 # on all 524.
@@ -174,6 +185,11 @@ set eco_fix_port_reach 50.0
 set eco_fix_clock_reach 900.0
 set eco_fix_clock_buffer sg13g2_buf_8
 set eco_fix_setup_margin 0.1
+# The stage's setup gate: sign-off's modes that must meet setup, each with
+# its floor in ns, timed at the slow corner alone; and the most setup
+# rounds that the stage runs before it fails (flow/setup_gate.tcl)
+set eco_fix_gate_modes {func 0.0 mbist 0.0}
+set eco_fix_setup_rounds 2
 # The hold margin covers the estimates of the repair's own nets. On T10's
 # routed database, with every other net extracted, estimating the nets of
 # the fix's hold buffers put the fix session's hold at most 19 ps above

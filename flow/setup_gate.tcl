@@ -37,7 +37,31 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 set line [format "Setup gate %s %s slow: WNS %.3f ns, TNS %.3f ns, %d endpoints below 0, floor %.3f ns" \
   $checkpoint $mode $worst $total $endpoints $floor]
+
+# The worst path of each kind that the top's fix stage must mend: from an
+# input port, to an output port, and to a clock gate's enable
+proc worst_of {args} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args] 0]
+  if {$path eq ""} {
+    return "none"
+  }
+  return [format "%.3f ns (%s to %s)" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set gate_pins {}
+foreach cell [get_cells *] {
+  if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+    lappend gate_pins [get_pins [get_full_name $cell]/GATE]
+  }
+}
+set kinds [list "from input ports" [worst_of -from [all_inputs]] "to output ports" [worst_of -to [all_outputs]] \
+  "to [llength $gate_pins] clock-gate enables" [expr {[llength $gate_pins] ? [worst_of -to $gate_pins] : "none"}]]
+
 set file [open $report a]
+foreach {kind figure} $kinds {
+  puts $file "  worst $kind: $figure"
+  puts "  worst $kind: $figure"
+}
 puts $file $line
 close $file
 puts $line

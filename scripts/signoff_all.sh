@@ -220,6 +220,11 @@ own_step measures_top env LEVEL=lde_top \
   SPEF_SLOW="$TOP_RUN/parasitics/slow_1p08V_125C.spef" SPEF_FAST="$TOP_RUN/parasitics/fast_1p32V_m40C.spef" \
   openroad -no_splash -exit scripts/level_measures.tcl
 
+# The top fix stage's setup gate fails on a copy of the stage's database
+# whose worst path has its drivers at their weakest size
+own_step setup_gate_catches tests/setup_gate/run.sh lde_top "$BUILD/lde_top" "$BUILD/own/setup_gate"
+result_line setup_gate_catches '^(PASS|FAIL)' "(lde_top/5_4_fix.odb)"
+
 # Non-leaf clock nets on the specification's layers
 own_step clock_layers_vote env ODB="$BUILD/lde_vote/$VOTE_FINAL.odb" LEVEL=lde_vote \
   openroad -no_splash -exit scripts/clock_layers.tcl

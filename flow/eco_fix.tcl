@@ -60,8 +60,15 @@ proc changed_nets {before} {
 
 # Edits are legalized with the untouched cells locked, and only the changed
 # nets lose their wires and are routed again, with diode rounds.
+proc start_incremental {} {
+  global out eco_incremental
+  if {$eco_incremental} {
+    global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  }
+}
+
 proc route_changes {before extra} {
-  global out antenna_diode antenna_iterations
+  global out antenna_diode antenna_iterations eco_incremental
   set block [ord::get_db_block]
   set after [instance_state]
   set locked {}
@@ -78,7 +85,12 @@ proc route_changes {before extra} {
   }
   check_placement
   fix_step legalized
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  if {$eco_incremental} {
+    global_route -end_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  } else {
+    routing_layers
+    global_route -congestion_report_file $out/reports/congestion_fix.rpt
+  }
   fix_step guides
 
   # The trunk's wide nets are routed whole again with the changes. Left
@@ -136,12 +148,15 @@ proc extract {checkpoint} {
 # Guides of the routed database, kept in memory by the incremental router.
 # The clock keeps the layers of the global-route stage, since the trunk's
 # nets are routed again from these guides.
+# Without eco_incremental (the level's ECO setting) the router starts
+# afresh on every net each time the changes are routed, since the
+# incremental router stopped the top's ECO of run T23 with GRT-0228.
 routing_layers
 global_route -congestion_report_file $out/reports/congestion_fix.rpt
 # Without a report file of its own, the incremental start writes its
 # congestion report to a file named after a stale argument in the folder
 # where the stage runs.
-global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+start_incremental
 fix_step opened
 set before [instance_state]
 set block [ord::get_db_block]
@@ -314,7 +329,7 @@ proc repair_setup {margin} {
 
 proc repair_hold_round {title} {
   global out port_nets eco_fix_setup_margin eco_fix_hold_margin
-  global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  start_incremental
   set before [instance_state]
   set_dont_touch [get_nets $port_nets]
   if {$title eq "first"} {
@@ -371,7 +386,7 @@ proc setup_gate {} {
 
 proc repair_setup_round {round shortfall} {
   global out port_nets eco_fix_setup_margin
-  global_route -start_incremental -congestion_report_file $out/reports/congestion_fix.rpt
+  start_incremental
   set before [instance_state]
   set_dont_touch [get_nets $port_nets]
   repair_setup [expr {$eco_fix_setup_margin - $shortfall}]

@@ -164,9 +164,13 @@ set edge_diode_min_span 200.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # ECO
-# The top's ECO repairs hold and electrical limits on extracted parasitics
-# with the incremental router, now that its clock tree no longer leaves
-# nanoseconds of skew to repair.
+# The top's ECO repairs hold and electrical limits, and then routes every
+# net globally again, as does its fix stage each time it routes its
+# changes (eco_incremental 0). In run T23 the incremental router stopped
+# the ECO with GRT-0228, an edge usage of 65442 against a limit of 3400
+# (just under 2^16, a count below zero), where the ECO's changes were
+# routed; with no change it ended cleanly on the same database, and after
+# the stop its antenna repair met another such edge.
 set eco_enabled 1
 # Electrical repair on the routed database keeps a margin, because sign-off
 # extracts its own parasitics.
@@ -174,7 +178,7 @@ set port_buffer sg13g2_buf_4
 set eco_slew_margin 15
 set eco_cap_margin 15
 set eco_setup_margin 0.35
-set eco_incremental 1
+set eco_incremental 0
 
 # Last fixes, timed to the functional mode
 # Diodes farther than the reach from an input port belong to its buffer's

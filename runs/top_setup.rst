@@ -1,0 +1,141 @@
+Top setup at the ports and clock-gate enables (run T23)
+======================================================
+
+Run T22 (record ``pin_diodes.rst``) missed ``func`` and ``mbist`` setup at
+the slow corner by -0.161 ns in sign-off, from the east input
+``line_ready`` to the clock gate of ``u_line_out``'s skid output. Two weak
+stages carried the path: the port's own net, 412 fF from the pin to its
+input buffer ``input326`` behind the port's ``buf_2`` driver model
+(1.05 ns), and ``_24471_``, an ``a21oi_1`` driving 105 fF to the gate
+(1.07 ns, 1.35 ns of slew, which also raised the gate's setup time to
+0.463 ns). The fix stage saw the path at -0.094 ns, repaired by sizing
+alone with the port nets held, and passed the layout on. Its session
+timed the port budgets from the fast corner's reference register, which
+read the path 0.068 ns better than sign-off, which picks the register at
+each corner alone.
+
+What changed
+------------
+
+* Placement puts every port's buffer beside its pin
+  (``port_buffers_at_pins`` in the top's settings, as the partition
+  already had): 174 buffers moved in T23's placement, so each port net is
+  a stub and repair buffers the wire behind the port buffer. Before, only
+  the reset ports' buffers were moved, and global placement drew the
+  others towards their loads.
+* Setup repair after the tree keeps 0.1 ns of margin on the placement
+  estimates (``repair_setup_margin``).
+* The fix stage (``flow/eco_fix.tcl``) repairs setup by sizing and
+  buffering, and ends with a setup gate (``flow/setup_gate.tcl``): each of
+  ``func`` and ``mbist`` is timed at the slow corner with that corner alone
+  loaded, so that the constraints pick the port reference register as
+  sign-off does, on the stage's own extraction. A mode below 0 ns starts a
+  setup round with the margin raised by the shortfall (two at most); a
+  layout that still misses is saved as ``5_4_fix_failed.odb`` and the
+  stage fails. The gate's report lists the worst path from an input port,
+  to an output port and to a clock gate's enable.
+* The flow's constraints bound ``scan_en``'s paths to the TAP's ``tck``
+  flops at 7 ns from the port reference register's clock edge
+  (``constraints/lde_top/flow.sdc``), so that repair after the tree keeps
+  them short; sign-off's bound on them is unchanged (``signoff/pending``).
+* The top's ECO and fix stage route every net globally after their
+  changes (``eco_incremental 0``). With the incremental router, T23's ECO
+  stopped with GRT-0228 at ``-end_incremental``, an edge usage of 65442
+  against 3400 at global-route cell (196, 149), just under 2^16, which
+  reads as a count below zero; the same database ended an incremental
+  session cleanly with no change. A trial that caught the error and routed
+  every net afresh met another such edge (65439 at (285, 142)) in the
+  antenna repair that followed, and was dropped.
+* The top's antenna ECO names no target: the five targets belonged to the
+  layouts of T19 and T22 and are kept, unread by the build, in
+  ``flow/lde_top/antenna_targets_t22.tcl`` (they ran up to ``78c289d``).
+
+``tests/setup_gate/run.sh`` makes a copy of a fix-stage database whose
+worst path has every driver at its weakest size and checks that the gate
+fails it. On the partition's ``5_4_fix`` of this build the gate passed the
+database (+0.161 ns) and failed the copy with 17 weakened drivers
+(-2.306 ns, 69 endpoints below 0;
+``runs/top_setup/setup_gate_catch_vote.txt``). ``make signoff`` runs it on
+the top's ``5_4_fix`` (``setup_gate_catches``).
+
+The build
+---------
+
+One clean clone with an empty build folder (the build folder of R15 and
+T22 no longer existed), at 8 threads, brought forward from commit to commit:
+
+====  ===========  ==================================================  ==============
+Run   Commit       Target and outcome                                  Time (UTC)
+====  ===========  ==================================================  ==============
+1     ``78c289d``  ``make -j 3 vote-ir top-synth``: the partition       14:22 to 15:28
+                   from synthesis to ``8_ant`` and its views; the top's
+                   synthesis
+2     ``fd90f0c``  ``make top-place``: the top's synthesis again        15:18 to 15:20
+                   (its settings had changed), floorplan, grid and
+                   placement
+3     ``fd90f0c``  ``make top-finish``: tree, global and detailed       15:21 to 15:33
+                   route; the ECO stopped with GRT-0228 (``cfab043``
+                   and ``069f589``, pulled while it ran, changed the
+                   setup gate and an own check, which it did not
+                   reach)
+4     ``1f75007``  ``make top-finish`` with ``-o`` on the top's stamps  17:10 to 17:50
+                   up to detailed route: extraction, ECO, fix stage,
+                   antenna ECO (no target), finishing
+5     ``912e3b6``  ``make -j 3 signoff-top signoff-top-ir               from 19:13
+                   signoff-antenna-top RELEASE=1 RECORD=1`` with
+                   ``-o`` on the top's synthesis, floorplan and grid
+                   databases, the stamps up to detailed route and the
+                   partition's sign-off parts
+====  ===========  ==================================================  ==============
+
+The partition's sign-off parts ran between runs 3 and 4
+(``make -j 2 signoff-vote signoff-vote-ir RELEASE=1``, 15:32 to 15:47,
+at ``069f589``): ``lde_vote`` SIGNOFF PASS, 29 checks, and ``lde_vote_ir``
+SIGNOFF PASS, 30 checks, both with ``--release``.
+The ``-o`` of run 4 keeps stages that the changed settings do not reach:
+between ``cfab043`` and ``1f75007`` the top's settings changed only in
+``eco_incremental`` and its comment, which only the ECO and the fix stage
+read. In run 5 a first start without ``-o`` ran the top's synthesis,
+floorplan and grid again (their stamps had changed with the settings) and
+was stopped in placement before it wrote; synthesis wrote ``1_synth.v``
+equal to before (``49bc7ba2``), and ``4_place.odb`` and everything after
+it are run 2's to 4's.
+
+The partition repeats R15 bit for bit (``4_place.odb`` ``865a0a42``,
+``6_final.odb`` ``e692655a``, ``7_ir.odb`` and ``8_ant.odb``
+``32ca7735``). The top's synthesis equals release 1.3's (``49bc7ba2``);
+its placement and everything after it are new: ``4_place.odb``
+``00cb6c65``, ``5_3_eco.odb`` ``c1847eb4``, ``5_4_fix.odb`` and
+``5_5_ant.odb`` ``44fb0076``, ``6_final.odb`` ``89f2d3d0``.
+
+Stage figures (flow's extraction or estimates)
+----------------------------------------------
+
+================  ===========  =========================================
+Stage             Setup, slow  Notes
+================  ===========  =========================================
+placement         -0.393 ns    ``cfg_sel_source[3]``, repaired later
+tree              +0.067 ns    after repair, placement estimates
+global route      -0.256 ns    ``pix_valid`` to ``u_pix_in.port_lines[8]``;
+                               ``scan_en`` to the TAP's flops 3.33 ns
+                               after the port (release 1.3: 5.1 ns)
+ECO, extracted    -1.425 ns    ``cfg_wdata_source[0]``, behind an
+                               ``a22oi_1`` with 2.07 ns of slew
+fix, electrical   -0.301 ns    41 buffers in 47 nets
+fix, first round  +0.153 ns    4 cells sized, 21 hold buffers; hold
+                               +0.042 ns at the fast corner
+setup gate        +0.153 ns    ``func`` and ``mbist``, slow corner
+                               alone; from input ports +0.306 ns
+                               (``line_ready`` to ``u_line_out``'s skid
+                               gate), to output ports +1.200 ns, to 103
+                               clock-gate enables +0.153 ns
+================  ===========  =========================================
+
+Excerpts: ``runs/top_setup/fix_stage_t23.txt``,
+``setup_gate_t23.txt``, ``place_eco_t23.txt``.
+
+Sign-off
+--------
+
+Run 5 had not ended at the commit of this record; its verdicts follow in
+a later commit.

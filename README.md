@@ -22,13 +22,19 @@ history, and the run table (`runs/runs.rst`) lists every run.
 
 ## Results
 
-The figures come from the build with antenna diodes at the banks' pins,
+The top was laid out again from placement in run T23 (record
+`runs/top_setup.rst`, excerpts in `runs/top_setup/`), with port buffers
+beside their pins, setup repair by buffering in the fix stage and a setup
+gate that fails the stage on a miss in `func` or `mbist`. Its fix stage
+passed the gate at +0.153 ns in both modes at the slow corner on the
+flow's extraction, with the worst path from an input port at +0.306 ns
+(`line_ready` to `u_line_out`'s skid gate). The partition is R15 bit for
+bit and signed off again on this build (`lde_vote` and `lde_vote_ir`
+SIGNOFF PASS with `--release`, at `069f589`). T23's sign-off had not ended
+at this commit. The table below gives the sign-off of the earlier build,
 runs R15 and T22, signed off in run 7 at commit `647bf26` (record
-`runs/pin_diodes.rst`, excerpts in `runs/pin_diodes/`). The partition was
-built again from synthesis; the top's synthesis and placement equal
-release 1.3's, and its stages from the clock tree on were built again with
-the new partition's views. This build is not a release: the top fails
-sign-off.
+`runs/pin_diodes.rst`), whose top column no longer describes the top's
+layout.
 
 | Target | Limit | R15 and T22 | Source |
 |---|---|---|---|
@@ -74,8 +80,16 @@ Closed:
 * The partition's antenna ECO names no target, since the targets of
   release 1.0's layout no longer fit; `8_ant` is the hot-spot ECO's
   layout saved again.
-* The top's antenna ECO targets `hold4112/A`, at 203.0 on T22's layout
-  before it; on the final top no gate is at a limit.
+* The top's antenna ECO names no target, since the top's layout is new
+  from placement in T23; the five targets of the layouts of T19 and T22
+  stay in `flow/lde_top/antenna_targets_t22.tcl`, which the build does not
+  read, and ran up to commit `78c289d`.
+* The top's fix stage repairs setup by sizing and buffering and fails
+  unless `func` and `mbist` meet setup at the slow corner, timed with that
+  corner alone so that the port budgets count from sign-off's reference
+  register (`flow/setup_gate.tcl`); `tests/setup_gate/run.sh` shows it
+  failing a copy whose worst path was weakened. Port buffers sit beside
+  their pins at the top as in the partition.
 * The hot-spot ECO fails when it puts a pin over its maximum capacitance
   or slew (`flow/electrical.tcl`), and it no longer routes `_08976_`,
   whose new route had put `vout_y[2]`'s flop at 304.2 fF against 300.
@@ -96,12 +110,11 @@ Closed:
 
 Open:
 
-* The top's setup in `func` and `mbist`: **-0.161 ns** at the slow corner
-  from `line_ready` to the clock gate of `u_line_out`'s skid output. The
-  port's net carries 412 fF to its input buffer (1.05 ns), and
-  `_24471_` (`a21oi_1`) drives 105 fF with a 1.35 ns slew
-  (`runs/pin_diodes/top_worst_path.txt`). Release 1.3's top met `func` by
-  +0.288 ns; this build's tree and routes are new. Not worked on here.
+* The top's sign-off on T23's layout: run 5 of the record had not ended
+  at this commit. T22's top missed `func` and `mbist` setup by -0.161 ns
+  from `line_ready` to `u_line_out`'s skid output gate; T23's fix stage
+  reads that path at +0.306 ns and both modes at +0.153 ns on the flow's
+  extraction.
 * `signoff/pending`: the top's shift setup of `scan_en` at the scan
   enables of the TAP's 90 flops on `tck` (-20.379 ns). Its 20 ns budget
   counts from `clk`, and the requirements make `tck` asynchronous, so
@@ -131,21 +144,24 @@ Weaknesses and items not checked:
 
 * The top has no pin diodes: its configuration sets none for the
   partitions' or the line buffer's inputs. The stricter probe on the top's
-  GDS is its check; 100 gate shapes lie above 90% of the limit there, the
-  highest at 98.9%.
+  GDS is its check (on T22's GDS 100 gate shapes lay above 90% of the
+  limit, the highest at 98.9%; T23's probe is part of run 5).
 * On the partition 40 gate shapes lie above 90% of the limit, the highest
   at 98.9% (`fanout1017/A`), with no ECO target; the top's antenna ECO
-  names four targets from the 1.2 build and one from T22.
+  names none either.
 * The stricter probe counts a diode only from the metal that joins it;
   it is this project's derived deck, not the kit's, which passes these
   layouts too.
 * The antenna ECO's own slack report counts the top's port budgets from
-  another register than sign-off and the fix stage do (-0.603 ns against
-  the fix stage's -0.093 ns on the same database); its check compares
-  like with like, before and after.
-* R15 and T22 were built in six make runs in one clean folder, with `-o`
-  on three stamps whose change does not reach the stage
-  (`runs/pin_diodes.rst`); not in one run from an empty folder.
+  another register than sign-off and the fix stage's gate do (-0.603 ns
+  against -0.093 ns on T22's database); its check compares like with
+  like, before and after.
+* R15 and T23 were built in five make runs in one clean folder, with `-o`
+  on the top's stamps and databases that the changed settings do not
+  reach (`runs/top_setup.rst`); not in one run from an empty folder.
+* The top's ECO and fix stage no longer use the incremental global router,
+  which stopped T23's ECO with GRT-0228 (an edge usage just under 2^16);
+  the cause inside the router was not found.
 * Neither sign-off nor the project checks electromigration.
 * The top's DRC ran the kit's main rules only, as a release of over 10,000
   cells does. Density was not checked, and no metal fill is drawn.

@@ -326,7 +326,12 @@ changes metal only: its netlist, base layers and placed instances are
 those of the hot-spot ECO (``doc/own_checks.rst``).
 The partition's antenna ECO names no target, since its banks' pin diodes
 leave no gate at the stricter probe's limit on the hot-spot ECO's layout
-(run R15), so its ``8_ant`` is that layout saved again unchanged.
+(run R15), so its ``8_ant`` is that layout saved again unchanged. The
+top's names none either, since its layout is new from placement (run
+T23), and its ``5_5_ant`` is the fix stage's layout saved again. The top's
+port buffers sit beside their pins, as the partition's do, and its fix
+stage fails unless ``func`` and ``mbist`` meet setup at the slow corner
+with sign-off's port reference registers (``doc/own_checks.rst``).
 
 ===========================  ====================================================
 File                         Contents

@@ -492,6 +492,29 @@ netlist with one flop's clock pin on a floating net, read with
 endpoints that were not taken as stopped either, and so did the same flop
 with its clock pin on a tie cell.
 
+Setup gate of the top's fix stage
+---------------------------------
+
+The top's fix stage (``flow/eco_fix.tcl``) ends with a setup gate
+(``flow/setup_gate.tcl``): each mode of ``eco_fix_gate_modes`` (``func``
+and ``mbist``) is timed at the slow corner in a session with that corner
+alone, on the stage's own extraction, so that the constraints pick the
+port budgets' reference register as sign-off does at that corner. A mode
+below its floor (0 ns) starts a setup round, up to
+``eco_fix_setup_rounds``; a layout that still misses is kept as
+``5_4_fix_failed.odb`` and the stage fails. Each session writes
+``reports/gate_5_4_fix_MODE.txt``, with the worst paths, the worst path
+from an input port, to an output port and to a clock gate's enable, and
+one line of figures. The gate judges the flow's extraction, not sign-off's;
+sign-off's ``slack`` check is the judge of the layout.
+
+``tests/setup_gate/run.sh`` checks that the gate passes a fix-stage
+database and fails a copy whose worst path of group ``clk`` has every
+driver at its weakest size (``tests/setup_gate/weaken_path.tcl``); it runs
+in ``make signoff`` on the top's ``5_4_fix`` (``setup_gate_catches``). On
+the partition's ``5_4_fix`` of run R15 it failed the copy with 17
+weakened drivers at -2.306 ns (``runs/top_setup/setup_gate_catch_vote.txt``).
+
 Checks of the antenna ECO
 -------------------------
 
@@ -499,7 +522,7 @@ The antenna ECO (``flow/eco_antenna.tcl``) runs at both levels: on the
 finished partition after its hot-spot ECO (checkpoint ``8_ant``), and on
 the top's fix-stage database before finishing (checkpoint ``5_5_ant``,
 settings ``flow/lde_top/eco_antenna.tcl``). A level whose settings name no
-target, as the partition's do, gets its input saved unchanged under the
+target, as both levels' do now, gets its input saved unchanged under the
 new name. The stage itself fails when a
 target's gate keeps more than its settings' metal below the jumper layer,
 when the detailed router leaves a violation, when the router's own antenna

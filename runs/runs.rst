@@ -165,6 +165,11 @@ T22    lde_top   pin        d83a1ba     -0.161    n/a       +0.020     n/a      
                             (antenna
                             ECO,
                             sign-off)
+T23    lde_top   fix        1f75007     +0.153    0.000     +0.042     0         not run  n/a              top_setup.rst
+                 stage,
+                 flow's
+                 extrac-
+                 tion
 K1-K8  lde_top   tree and   594367b     n/a       n/a       n/a        n/a       not run  n/a              clock_tree_1_2.rst
                  global     and
                  route      before
@@ -316,6 +321,10 @@ Other records:
 * ``pin_diodes.rst``: the antenna diodes at the banks' pins, the build
   R15 and T22 in six make runs, its antenna figures and verdicts
   (``runs/pin_diodes`` holds the excerpts and the layout pictures).
+* ``top_setup.rst``: the top laid out again from placement with port
+  buffers beside their pins and the fix stage's setup gate, run T23 with
+  the partition R15 rebuilt bit for bit (``runs/top_setup`` holds the
+  excerpts).
 * ``hotspot_ir.rst``: the hot-spot ECO for static drop on the partition
   (run H1 on R5, run H5 on R8) and the top with its views (run H2 on T10,
   run H6 on T15), with the drop maps before and after.

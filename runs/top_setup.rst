@@ -81,7 +81,7 @@ Run   Commit       Target and outcome                                  Time (UTC
 4     ``1f75007``  ``make top-finish`` with ``-o`` on the top's stamps  17:10 to 17:50
                    up to detailed route: extraction, ECO, fix stage,
                    antenna ECO (no target), finishing
-5     ``912e3b6``  ``make -j 3 signoff-top signoff-top-ir               from 19:13
+5     ``912e3b6``  ``make -j 3 signoff-top signoff-top-ir               19:13 to 19:32
                    signoff-antenna-top RELEASE=1 RECORD=1`` with
                    ``-o`` on the top's synthesis, floorplan and grid
                    databases, the stamps up to detailed route and the
@@ -137,5 +137,13 @@ Excerpts: ``runs/top_setup/fix_stage_t23.txt``,
 Sign-off
 --------
 
-Run 5 had not ended at the commit of this record; its verdicts follow in
-a later commit.
+Run 5 ran the top's sign-off parts with ``--release --record``; the tool
+refused the pair at once (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so it judged
+nothing. Its antenna part ran: the stricter probe on T23's ``7_ir.gds``
+found one gate over the limit, ``hold4492/A`` (``sg13g2_dlygate4sd3_1``,
+a hold delay cell) at 201.2 (100.6%, Metal1 to Metal4), and 66 shapes
+above 90% (``runs/top_setup/antenna_strict_t23.txt``). The record runs
+that followed, ``signoff run ... --record --only`` every check but
+``drc`` for ``lde_top`` and ``lde_top_ir`` (from 20:07, 7 threads each),
+had not ended at the commit of this paragraph.

@@ -9,7 +9,7 @@ two-port SRAMs, and the top (`lde_top`) sends the 16 strongest lines east.
 AXI4-Lite loads the weights and tables, and a memory BIST controller tests
 all 17 SRAMs.
 
-![lde_top with the partition after its ECOs (7_ir of run T22), drawn from its GDS by scripts/layout_picture.py: the west zone with the line buffer, then the four partitions](runs/pin_diodes/lde_top_7_ir.png)
+![lde_top with the partition after its ECOs (7_ir of run T23), drawn from its GDS by scripts/layout_picture.py: the west zone with the line buffer, then the four partitions](runs/top_setup/lde_top_7_ir.png)
 
 ![lde_vote after its ECOs (8_ant of run R15), drawn from its GDS by scripts/layout_picture.py: the four banks in the corners](runs/pin_diodes/lde_vote_8_ant.png)
 
@@ -110,8 +110,15 @@ Closed:
 
 Open:
 
-* The top's sign-off on T23's layout: run 5 of the record had not ended
-  at this commit. T22's top missed `func` and `mbist` setup by -0.161 ns
+* The stricter antenna probe fails on T23's top GDS (`7_ir`): one gate,
+  `hold4492/A` (a `dlygate4sd3_1` hold delay cell), at 201.2 against the
+  limit of 200 (Metal1 to Metal4), 66 shapes above 90%
+  (`runs/top_setup/antenna_strict_t23.txt`). The kit's deck and the
+  router's check pass it. Its repair, a target of the top's antenna ECO
+  and a new finish and sign-off, was not run.
+* The top's sign-off on T23's layout: the runs with `--release --record`
+  stopped at once (SIGNOFF ERROR: the tool records only in a run of its
+  own), and the record runs that followed had not ended at this commit. T22's top missed `func` and `mbist` setup by -0.161 ns
   from `line_ready` to `u_line_out`'s skid output gate; T23's fix stage
   reads that path at +0.306 ns and both modes at +0.153 ns on the flow's
   extraction.
@@ -144,8 +151,7 @@ Weaknesses and items not checked:
 
 * The top has no pin diodes: its configuration sets none for the
   partitions' or the line buffer's inputs. The stricter probe on the top's
-  GDS is its check (on T22's GDS 100 gate shapes lay above 90% of the
-  limit, the highest at 98.9%; T23's probe is part of run 5).
+  GDS is its check, which fails on T23 (Open).
 * On the partition 40 gate shapes lie above 90% of the limit, the highest
   at 98.9% (`fanout1017/A`), with no ECO target; the top's antenna ECO
   names none either.

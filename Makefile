@@ -302,9 +302,7 @@ VOTE_SIGNOFF_JOBS ?= $(THREADS)
 # RELEASE=1 judges with the release bars, on figures that an earlier run
 # recorded
 RELEASE ?= 0
-# RECORD=1 with RELEASE=1 records the release runs' figures too
-RECORD ?= 0
-SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL) RELEASE=$(RELEASE) RECORD=$(RECORD)
+SIGNOFF_ENV = THREADS=$(THREADS) BUILD=$(BUILD) VOTE_FINAL=$(VOTE_FINAL) TOP_FINAL=$(TOP_FINAL) RELEASE=$(RELEASE)
 
 signoff-vote: vote-finish vote-abstract
 	$(SIGNOFF_ENV) THREADS=$(VOTE_SIGNOFF_JOBS) PART=vote scripts/signoff_all.sh

@@ -12,15 +12,10 @@
 set -uo pipefail
 
 PART=${PART:-all}
-# RECORD=1 with RELEASE=1 also writes the release run's figures to
-# runs/signoff.csv, for a level whose layout changed, so that its run is
-# the record that later runs compare with.
-if [[ ${RELEASE:-0} == 1 && ${RECORD:-0} == 1 ]]; then
-  whole=(--release --record)
-elif [[ ${RELEASE:-0} == 1 ]]; then
-  whole=(--release)
+if [[ ${RELEASE:-0} == 1 ]]; then
+  whole=--release
 else
-  whole=(--record)
+  whole=--record
 fi
 
 THREADS=${THREADS:-8}
@@ -119,20 +114,20 @@ keep_part() {
 
 # Partition, then top
 if [[ $PART == all || $PART == vote ]]; then
-  signoff_step lde_vote signoff/lde_vote.toml "${whole[@]}" -j "$THREADS"
+  signoff_step lde_vote signoff/lde_vote.toml "$whole" -j "$THREADS"
   signoff_part_step lde_vote_mbist_power signoff/lde_vote.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_mbist"
   [[ $PART == vote ]] && keep_part vote
 fi
 # The hot-spot ECO's layout (make vote-ir), which the release hands off
 if [[ $PART == all || $PART == vote_ir ]]; then
-  signoff_step lde_vote_ir signoff/lde_vote_ir.toml "${whole[@]}" -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
+  signoff_step lde_vote_ir signoff/lde_vote_ir.toml "$whole" -j "$THREADS" --out "$BUILD/signoff/lde_vote_ir"
   signoff_part_step lde_vote_ir_mbist_power signoff/lde_vote_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist --out "$BUILD/signoff/lde_vote_ir_mbist"
   [[ $PART == vote_ir ]] && keep_part vote_ir
 fi
 if [[ $PART == all || $PART == top ]]; then
-  signoff_step lde_top signoff/lde_top.toml "${whole[@]}" -j "$THREADS"
+  signoff_step lde_top signoff/lde_top.toml "$whole" -j "$THREADS"
   signoff_part_step lde_top_mbist_power signoff/lde_top.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_mbist"
@@ -141,7 +136,7 @@ fi
 # The top with the partition's hot-spot ECO (make top-ir), whose
 # configuration reads the partition's ECO run, so it follows the vote part
 if [[ $PART == all || $PART == top_ir ]]; then
-  signoff_step lde_top_ir signoff/lde_top_ir.toml "${whole[@]}" -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
+  signoff_step lde_top_ir signoff/lde_top_ir.toml "$whole" -j "$THREADS" --out "$BUILD/signoff/lde_top_ir"
   signoff_part_step lde_top_ir_mbist_power signoff/lde_top_ir.toml --only power,ir -j "$THREADS" \
     -D workload=test=mbist -D workload_start=mbist_start_ns -D workload_end=mbist_end_ns \
     --out "$BUILD/signoff/lde_top_ir_mbist"

@@ -26,10 +26,27 @@ proc report_corners {title} {
 }
 
 # Placement and connections of every instance
+# An instance's state: master, location and orientation, and without
+# eco_incremental also the net on each pin. The incremental router routes
+# the nets whose connections the repair changed; without it only the nets
+# of changed instances lose their wires, and on T23's top the ECO's pin
+# swaps (A1 and A2 of _24497_, an a21oi_2) left three nets open.
+proc inst_key {inst} {
+  global eco_incremental
+  set key [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {!$eco_incremental} {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      lappend key [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $key
+}
+
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set state [$inst getName] [inst_key $inst]
   }
   return $state
 }
@@ -284,7 +301,7 @@ if {[llength $chained] && !$eco_incremental} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [inst_key $inst]} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -146,4 +146,14 @@ a hold delay cell) at 201.2 (100.6%, Metal1 to Metal4), and 66 shapes
 above 90% (``runs/top_setup/antenna_strict_t23.txt``). The record runs
 that followed, ``signoff run ... --record --only`` every check but
 ``drc`` for ``lde_top`` and ``lde_top_ir`` (from 20:07, 7 threads each),
-had not ended at the commit of this paragraph.
+were stopped at 20:27, before their end, once ``routing`` had failed on
+three open nets: ``_06617_``, ``net3366`` (``_24497_``'s A2 and A1) and
+``u_regs.load_now``. The ECO's setup repair had swapped pins on 6
+instances; without the incremental router only the nets of new, moved or
+resized instances lost their wires, so a swapped pin kept its old wire.
+``slack`` had ended OPEN, 57 of 60 items: ``func`` and ``mbist`` met at
+every corner, and only the listed shift rows missed (-17.571 ns at the
+slow corner, against -20.379 in T22 and -19.955 in release 1.3)
+(``runs/top_setup/signoff_t23_partial.txt``). Since ``c9b3223`` both
+stages also route again the nets of an instance whose pins changed nets,
+and the top is built again from its ECO on (run T24).

@@ -118,7 +118,14 @@ Open:
   and a new finish and sign-off, was not run.
 * The top's sign-off on T23's layout: the runs with `--release --record`
   stopped at once (SIGNOFF ERROR: the tool records only in a run of its
-  own), and the record runs that followed had not ended at this commit. T22's top missed `func` and `mbist` setup by -0.161 ns
+  own). A run of every check but `drc` then found `slack` open only on the
+  listed shift rows (`func` and `mbist` met at every corner; shift -17.571
+  ns), but `routing` found three open nets, which the ECO's pin swaps had
+  left with their old wires, and it was stopped
+  (`runs/top_setup/signoff_t23_partial.txt`). The ECO and fix stage now
+  route those nets again; the top from its ECO on (run T24) had not been
+  built at this commit, so T23, with its opens, is the last finished top
+  layout. T22's top missed `func` and `mbist` setup by -0.161 ns
   from `line_ready` to `u_line_out`'s skid output gate; T23's fix stage
   reads that path at +0.306 ns and both modes at +0.153 ns on the flow's
   extraction.

@@ -170,6 +170,10 @@ T23    lde_top   fix        1f75007     +0.153    0.000     +0.042     0        
                  flow's
                  extrac-
                  tion
+T24    lde_top   ECO on,    c9b3223     +0.107    n/a       +0.038     n/a       not run  492,789          top_setup.rst
+                 sign-off               (func;
+                 without                shift
+                 drc                    -17.590)
 K1-K8  lde_top   tree and   594367b     n/a       n/a       n/a        n/a       not run  n/a              clock_tree_1_2.rst
                  global     and
                  route      before

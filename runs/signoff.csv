@@ -6,19 +6,19 @@ lde_top,bench_mbist_start_ns,9746
 lde_top,bench_record_cycles,15
 lde_top,bench_virus_end_ns,439822
 lde_top,bench_virus_start_ns,9746
-lde_top,cell_area_um2,481926
-lde_top,core_area_um2,8.49648e+06
-lde_top,die_area_um2,8.63041e+06
-lde_top,excepted_endpoints,8754
+lde_top,cell_area_um2,492789
+lde_top,core_area_um2,8.49701e+06
+lde_top,die_area_um2,8.63095e+06
+lde_top,excepted_endpoints,8744
 lde_top,exceptions,11
-lde_top,hold_slack_ns,0.035052
+lde_top,hold_slack_ns,0.038174
 lde_top,max_delays_ns,8.47
 lde_top,period_ns,8.47
-lde_top,power_mw,131.85
-lde_top,setup_slack_ns,0.144665
-lde_top,synth_cells,17448
-lde_top,timed_endpoints,42862
-lde_top,wire_length_um,2.3312e+06
+lde_top,power_mw,132.957
+lde_top,setup_slack_ns,-17.5895
+lde_top,synth_cells,17491
+lde_top,timed_endpoints,42857
+lde_top,wire_length_um,2.34944e+06
 lde_top_ir,bench_cycles_per_kpixel,3747.2
 lde_top_ir,bench_flush_readout_cycles,4729
 lde_top_ir,bench_mbist_end_ns,134780
@@ -26,19 +26,19 @@ lde_top_ir,bench_mbist_start_ns,9746
 lde_top_ir,bench_record_cycles,15
 lde_top_ir,bench_virus_end_ns,439822
 lde_top_ir,bench_virus_start_ns,9746
-lde_top_ir,cell_area_um2,481926
-lde_top_ir,core_area_um2,8.49648e+06
-lde_top_ir,die_area_um2,8.63041e+06
-lde_top_ir,excepted_endpoints,8754
+lde_top_ir,cell_area_um2,492789
+lde_top_ir,core_area_um2,8.49701e+06
+lde_top_ir,die_area_um2,8.63095e+06
+lde_top_ir,excepted_endpoints,8744
 lde_top_ir,exceptions,11
-lde_top_ir,hold_slack_ns,0.035052
+lde_top_ir,hold_slack_ns,0.038174
 lde_top_ir,max_delays_ns,8.47
 lde_top_ir,period_ns,8.47
-lde_top_ir,power_mw,131.85
-lde_top_ir,setup_slack_ns,0.144665
-lde_top_ir,synth_cells,17448
-lde_top_ir,timed_endpoints,42862
-lde_top_ir,wire_length_um,2.3312e+06
+lde_top_ir,power_mw,132.957
+lde_top_ir,setup_slack_ns,-17.5895
+lde_top_ir,synth_cells,17491
+lde_top_ir,timed_endpoints,42857
+lde_top_ir,wire_length_um,2.34944e+06
 lde_vote,bench_workload_end_ns,420747
 lde_vote,bench_workload_start_ns,4429.8
 lde_vote,cell_area_um2,554098

@@ -86,6 +86,12 @@ Run   Commit       Target and outcome                                  Time (UTC
                    ``-o`` on the top's synthesis, floorplan and grid
                    databases, the stamps up to detailed route and the
                    partition's sign-off parts
+6     ``c9b3223``  ``make top-ir`` with ``-o`` on the same top files    20:23 to 20:56
+                   and the partition's ECO stamp (``flow/eco.tcl``
+                   changed only where ``eco_incremental`` is 0, which
+                   the partition does not set): extraction, ECO, fix
+                   stage, antenna ECO (no target), finishing and the
+                   GDS with the partition, run T24
 ====  ===========  ==================================================  ==============
 
 The partition's sign-off parts ran between runs 3 and 4
@@ -157,3 +163,48 @@ slow corner, against -20.379 in T22 and -19.955 in release 1.3)
 (``runs/top_setup/signoff_t23_partial.txt``). Since ``c9b3223`` both
 stages also route again the nets of an instance whose pins changed nets,
 and the top is built again from its ECO on (run T24).
+
+Run T24 from 20:57 to 21:25 at ``c9b3223``: ``signoff run
+signoff/lde_top.toml --record --only`` every check but ``drc``, and the
+same for ``lde_top_ir``, 6 threads each, beside the antenna part
+(``RELEASE=1 PART=antenna_top scripts/signoff_all.sh``, 3 threads)
+(``runs/top_setup/signoff_t24.txt``). Both ended SIGNOFF FAIL, 26
+passed:
+
+* ``routing`` passes: no open net.
+* ``slack`` is open only on the listed shift rows: ``func`` and ``mbist``
+  meet setup at every corner (slow corner +0.107 ns, ``u_frame_ctrl.frame_votes[1]``
+  to ``u_frame_ctrl``'s clock-gate enable, the figure of the fix stage's
+  gate); shift -17.590 ns at the slow corner
+  (``scan_en`` to ``u_tap.dr_shift[19]``), against -20.379 in T22 and
+  -19.955 in release 1.3. Hold +0.038 ns.
+* ``electrical`` fails on one net: the flop ``g_part[1].bist_addr[8]``
+  drives 570.6 fF (limit 300), and ``_26097_/A`` and the diode
+  ``ANTENNA_77/A`` on its net see 6.575 ns of slew (limit 2.507) at the
+  slow corner. The fix stage's electrical repair did not take it, and no
+  ECO for it was run.
+* ``record`` failed only because the pending row on ``setup_slack_ns``
+  had nothing under it; the runs wrote T24's figures to
+  ``runs/signoff.csv`` and the row was removed.
+* ``drc`` was not run: a run without the release bars runs the kit's
+  extra rules, which take hours at the top, and sign-off refuses
+  ``--release`` with ``--record``.
+
+The stricter antenna probe passed on T24's ``7_ir.gds``: no gate at its
+limit, 66 shapes above 90%, the highest 198.3 (99.2%)
+(``runs/top_setup/antenna_strict_t24.txt``).
+
+T24's fix stage (``runs/top_setup/fix_stage_t24.txt``,
+``setup_gate_t24.txt``): the ECO's result read -1.316 ns extracted, the
+electrical repair brought it to -0.253 ns and the first repair round to
++0.107 ns, hold +0.040 ns at the fast corner; the gate passed ``func``
+and ``mbist`` at +0.107 ns, the worst path from an input port at
++0.495 ns (``pix_eol``), to an output port +1.495 ns and to a clock-gate
+enable +0.107 ns. Databases: ``5_3_eco.odb`` ``21489418``,
+``5_4_fix.odb`` ``3b6a0708``, ``6_final.odb`` ``566cab82``,
+``7_ir.gds`` ``84c8c7bc``.
+
+Not run on T24: a ``--release`` sign-off, DRC, the own checks of ``make
+signoff`` but the antenna probe (flat timing, scan shift, netlist MBIST,
+level measures, clock layers, drop maps, ``setup_gate_catches``), and a
+repeat of the fix stage for the 'tool:' row.

@@ -22,19 +22,30 @@ history, and the run table (`runs/runs.rst`) lists every run.
 
 ## Results
 
-The top was laid out again from placement in run T23 (record
+The top was laid out again from placement (runs T23 and T24, record
 `runs/top_setup.rst`, excerpts in `runs/top_setup/`), with port buffers
 beside their pins, setup repair by buffering in the fix stage and a setup
-gate that fails the stage on a miss in `func` or `mbist`. Its fix stage
-passed the gate at +0.153 ns in both modes at the slow corner on the
-flow's extraction, with the worst path from an input port at +0.306 ns
-(`line_ready` to `u_line_out`'s skid gate). The partition is R15 bit for
-bit and signed off again on this build (`lde_vote` and `lde_vote_ir`
-SIGNOFF PASS with `--release`, at `069f589`). T23's sign-off had not ended
-at this commit. The table below gives the sign-off of the earlier build,
-runs R15 and T22, signed off in run 7 at commit `647bf26` (record
-`runs/pin_diodes.rst`), whose top column no longer describes the top's
-layout.
+gate that fails the stage on a miss in `func` or `mbist`. T23's ECO left
+three nets open through pin swaps; T24 is the top built again from its
+ECO on with that mended (at `c9b3223`), and it is the last finished top
+layout. The partition is R15 bit for bit and signed off again on this
+build (`lde_vote` and `lde_vote_ir` SIGNOFF PASS with `--release`, at
+`069f589`).
+
+T24 was judged by sign-off runs of every check but `drc`, with
+`--record` (`runs/top_setup/signoff_t24.txt`), not by a whole or
+`--release` run: sign-off refuses `--release --record` together, and a
+whole run without the release bars runs the kit's extra DRC rules, which
+take hours at the top. In those runs `slack` is open only on the listed
+shift rows: `func` and `mbist` meet setup at every corner (+0.107 ns at
+the slow corner, to `u_frame_ctrl`'s clock-gate enable, as the fix stage's
+gate read it), and the `line_ready` path with them. `electrical` fails on one net: the flop
+`g_part[1].bist_addr[8]` drives 570.6 fF against 300, and the pins on its
+net (`_26097_/A`, the diode `ANTENNA_77`) see up to 6.575 ns of slew
+against 2.507. The stricter antenna probe passes on T24's GDS (highest
+99.2%). The table below still gives the release sign-off of the earlier
+build, R15 and T22 (run 7 at `647bf26`, record `runs/pin_diodes.rst`);
+its top column describes T22, not T24.
 
 | Target | Limit | R15 and T22 | Source |
 |---|---|---|---|
@@ -110,44 +121,36 @@ Closed:
 
 Open:
 
-* The stricter antenna probe fails on T23's top GDS (`7_ir`): one gate,
-  `hold4492/A` (a `dlygate4sd3_1` hold delay cell), at 201.2 against the
-  limit of 200 (Metal1 to Metal4), 66 shapes above 90%
-  (`runs/top_setup/antenna_strict_t23.txt`). The kit's deck and the
-  router's check pass it. Its repair, a target of the top's antenna ECO
-  and a new finish and sign-off, was not run.
-* The top's sign-off on T23's layout: the runs with `--release --record`
-  stopped at once (SIGNOFF ERROR: the tool records only in a run of its
-  own). A run of every check but `drc` then found `slack` open only on the
-  listed shift rows (`func` and `mbist` met at every corner; shift -17.571
-  ns), but `routing` found three open nets, which the ECO's pin swaps had
-  left with their old wires, and it was stopped
-  (`runs/top_setup/signoff_t23_partial.txt`). The ECO and fix stage now
-  route those nets again; the top from its ECO on (run T24) had not been
-  built at this commit, so T23, with its opens, is the last finished top
-  layout. T22's top missed `func` and `mbist` setup by -0.161 ns
-  from `line_ready` to `u_line_out`'s skid output gate; T23's fix stage
-  reads that path at +0.306 ns and both modes at +0.153 ns on the flow's
-  extraction.
+* The top's `electrical` check on T24: `g_part[1].bist_addr[8]`'s flop
+  drives 570.6 fF (limit 300) and its net's pins see 6.575 ns of slew
+  (limit 2.507) at the slow corner. The fix stage's electrical repair did
+  not take that net; no ECO for it was run.
+* The top's DRC on T24 and a `--release` sign-off of T24 were not run
+  (see Results), nor the own checks of `make signoff` on T24 but the
+  stricter antenna probe.
 * `signoff/pending`: the top's shift setup of `scan_en` at the scan
-  enables of the TAP's 90 flops on `tck` (-20.379 ns). Its 20 ns budget
+  enables of the TAP's 90 flops on `tck` (-17.590 ns on T24 at the slow corner, -20.379 on T22, -19.955 in release 1.3). Its 20 ns budget
   counts from `clk`, and the requirements make `tck` asynchronous, so
   these paths keep the specification's bound of one core period between
   the clocks (8.47 ns), which an input with a 20 ns budget cannot meet.
   Timed against `tck`'s edges in a trial on release 1.3, every one met but
   `tap_tdo`, a falling-edge flop, by -0.281 ns
   (`runs/release_1_3/scan_en_tck.txt`).
-* The top's `record`: `setup_slack_ns` on the shift miss (pending row) and
-  `excepted_endpoints` 8758 against the recorded 8754. The top's figures
-  were not recorded again: a whole run without `RELEASE` runs the kit's
-  extra DRC rules, which take hours at the top.
+* The top's `record`: T24's figures are in `runs/signoff.csv`, written by
+  the runs with `--record` of every check but `drc` (setup -17.590 ns, the
+  listed shift miss; hold +0.038 ns; 132.96 mW; 492,789 um2 of cells).
+  `record` failed in those runs only because the pending row on
+  `setup_slack_ns` then had nothing under it, and that row is gone. No
+  run of T24 has compared with the new figures yet, and they come from
+  no whole run.
 * The top's clock layers: 7 nets behind clock gates keep more than 50 um
   below Metal4.
 * `signoff/pending` keeps one 'tool:' row: the detailed router at eight
   threads routed the top's fix stage differently in one of four runs from
-  one database (`runs/fix_repeat.rst`). Tried again in this build: one
-  more run from T22's ECO database wrote T22's `5_4_fix.odb` bit for bit,
-  which does not show that it always repeats.
+  one database (`runs/fix_repeat.rst`). Tried again on T22: one more run
+  from T22's ECO database wrote T22's `5_4_fix.odb` bit for bit, which
+  does not show that it always repeats. Not tried on T24, whose fix stage
+  now routes every net globally again.
 * The partition's 1.3 clock tree is deferred. Its procedures
   (`trunk::build_branches` in `flow/clock_trunk.tcl`, `gates_to_registers`
   in `flow/cts.tcl`) stay in the flow, used by no level's configuration;
@@ -158,7 +161,8 @@ Weaknesses and items not checked:
 
 * The top has no pin diodes: its configuration sets none for the
   partitions' or the line buffer's inputs. The stricter probe on the top's
-  GDS is its check, which fails on T23 (Open).
+  GDS is its check; on T24 it passes, 66 gate shapes above 90%, the
+  highest at 99.2%. On T23 it had failed at `hold4492/A` (201.2).
 * On the partition 40 gate shapes lie above 90% of the limit, the highest
   at 98.9% (`fanout1017/A`), with no ECO target; the top's antenna ECO
   names none either.

@@ -43,7 +43,22 @@ gate read it), and the `line_ready` path with them. `electrical` fails on one ne
 `g_part[1].bist_addr[8]` drives 570.6 fF against 300, and the pins on its
 net (`_26097_/A`, the diode `ANTENNA_77`) see up to 6.575 ns of slew
 against 2.507. The stricter antenna probe passes on T24's GDS (highest
-99.2%). The table below still gives the release sign-off of the earlier
+99.2%).
+
+| Top T24 (`lde_top` and `lde_top_ir`, every check but `drc`) | Limit | Figure | Source |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | FAIL, 26 passed; failed `electrical`, `record` (the removed row); open `slack`; `drc` not run | `signoff` |
+| Setup, slow corner, `func` and `mbist` | 0 ns or more | +0.107 ns (to `u_frame_ctrl`'s clock-gate enable); `line_ready` to `u_line_out`'s skid gate +1.877 ns at the typical corner | sign-off `slack` |
+| Setup, `shift` | 0 ns or more | **-17.590 ns** at the 90 TAP flops (`signoff/pending`) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or more | +0.038 ns | sign-off `slack` |
+| Port skew, clock-pin slew | 500 ps, 150 ps | clk 0.092 ns, aclk 0.212 ns; 113 ps | sign-off `clocks` |
+| Static IR drop, virus frame | 1.0% | 0.415% (4.98 mV) | sign-off `ir` |
+| Power, virus frame | none | 133.0 mW | sign-off `power` |
+| Capacitance and slew | Liberty's and the SDC's | **570.6 fF** (limit 300) and **6.575 ns** (limit 2.507) on one net | sign-off `electrical` |
+| LVS, routing, antenna (router) | clean | clean | sign-off |
+| Antenna, stricter probe | no gate at a limit | none; highest 99.2%, 66 shapes above 90% | `scripts/antenna_strict.sh` |
+
+The table below still gives the release sign-off of the earlier
 build, R15 and T22 (run 7 at `647bf26`, record `runs/pin_diodes.rst`);
 its top column describes T22, not T24.
 
@@ -143,8 +158,8 @@ Open:
   `setup_slack_ns` then had nothing under it, and that row is gone. No
   run of T24 has compared with the new figures yet, and they come from
   no whole run.
-* The top's clock layers: 7 nets behind clock gates keep more than 50 um
-  below Metal4.
+* The top's clock layers: on T22, 7 nets behind clock gates kept more
+  than 50 um below Metal4; the check was not run on T24.
 * `signoff/pending` keeps one 'tool:' row: the detailed router at eight
   threads routed the top's fix stage differently in one of four runs from
   one database (`runs/fix_repeat.rst`). Tried again on T22: one more run

@@ -201,9 +201,8 @@ Weaknesses and items not checked:
   carries no power.
 * The partition is 80% over its cell estimate (`runs/synthesis_lanes.rst`).
 * Release 1.0's top does not rebuild from its commit (release record).
-* `.ci/run` passed in 643 s on a clean clone of `647bf26` with an empty
-  `HOME`, beside run 7; the commits after it change documents and records
-  only.
+* `.ci/run` passed in about 7 minutes on a clean clone of `b879836` with
+  an empty `HOME`; the commits after it change documents only.
 
 ## Building and testing
 

@@ -79,7 +79,8 @@ its top column describes T22, not T24.
 | DRC and LVS of the kit's decks | clean | clean at both levels and both configurations | sign-off `drc`, `lvs` |
 | Lines and branches covered, mutants caught | 100%, 100%, bars | 100%, 100%; 100% and 93.3% of mutants, 90% and 95% of control mutants | sign-off |
 
-Own checks (`runs/pin_diodes/summary.txt`): the stricter antenna probe at
+Own checks of run 7 on R15 and T22 (`runs/pin_diodes/summary.txt`; on
+T24 only the antenna probe ran): the stricter antenna probe at
 both levels and its catch (the partition's `6_final` with its diodes'
 diffusion removed fails, 134 gate shapes over a limit), the base layers
 and their catch, scan shift, netlist MBIST of all 17 macros through both

@@ -204,7 +204,15 @@ enable +0.107 ns. Databases: ``5_3_eco.odb`` ``21489418``,
 ``5_4_fix.odb`` ``3b6a0708``, ``6_final.odb`` ``566cab82``,
 ``7_ir.gds`` ``84c8c7bc``.
 
-Not run on T24: a ``--release`` sign-off, DRC, the own checks of ``make
+At ``c88e56c``, from 21:34 to 21:51, ``signoff run signoff/lde_top.toml
+--release -j 14`` on T24 ended SIGNOFF FAIL with 28 checks passed, among
+them ``drc`` (the kit's main rules) and ``record`` (22 of 22 figures
+within 2% of those just recorded), and failed ``slack`` on the listed
+shift rows and ``electrical`` on the same net
+(``runs/top_setup/release_t24.txt``).
+
+Not run on T24: a ``--release`` sign-off of ``lde_top_ir``, the kit's
+extra DRC rules, the own checks of ``make
 signoff`` but the antenna probe (flat timing, scan shift, netlist MBIST,
 level measures, clock layers, drop maps, ``setup_gate_catches``), and a
 repeat of the fix stage for the 'tool:' row.

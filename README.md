@@ -32,11 +32,15 @@ layout. The partition is R15 bit for bit and signed off again on this
 build (`lde_vote` and `lde_vote_ir` SIGNOFF PASS with `--release`, at
 `069f589`).
 
-T24 was judged by sign-off runs of every check but `drc`, with
-`--record` (`runs/top_setup/signoff_t24.txt`), not by a whole or
-`--release` run: sign-off refuses `--release --record` together, and a
-whole run without the release bars runs the kit's extra DRC rules, which
-take hours at the top. In those runs `slack` is open only on the listed
+T24's figures were recorded by sign-off runs of every check but `drc`
+with `--record` (`runs/top_setup/signoff_t24.txt`): sign-off refuses
+`--release --record` together, and a whole run without the release bars
+runs the kit's extra DRC rules, which take hours at the top. A whole
+`--release` run of `lde_top` on T24 then ended SIGNOFF FAIL, 28 passed,
+`drc` and `record` among them, and failed only `slack` (the listed shift
+rows, which a release does not excuse) and `electrical`
+(`runs/top_setup/release_t24.txt`); `lde_top_ir` had no `--release` run
+on T24. In those runs `slack` is open only on the listed
 shift rows: `func` and `mbist` meet setup at every corner (+0.107 ns at
 the slow corner, to `u_frame_ctrl`'s clock-gate enable, as the fix stage's
 gate read it), and the `line_ready` path with them. `electrical` fails on one net: the flop
@@ -47,7 +51,7 @@ against 2.507. The stricter antenna probe passes on T24's GDS (highest
 
 | Top T24 (`lde_top` and `lde_top_ir`, every check but `drc`) | Limit | Figure | Source |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | FAIL, 26 passed; failed `electrical`, `record` (the removed row); open `slack`; `drc` not run | `signoff` |
+| Verdict | SIGNOFF PASS | record runs: FAIL, 26 passed; failed `electrical`, `record` (the removed row); open `slack`. `lde_top --release`: FAIL, 28 passed (`drc`, `record` among them); failed `slack` (listed shift rows), `electrical` | `signoff` |
 | Setup, slow corner, `func` and `mbist` | 0 ns or more | +0.107 ns (to `u_frame_ctrl`'s clock-gate enable); `line_ready` to `u_line_out`'s skid gate +1.877 ns at the typical corner | sign-off `slack` |
 | Setup, `shift` | 0 ns or more | **-17.590 ns** at the 90 TAP flops (`signoff/pending`) | sign-off `slack` |
 | Hold, every mode and corner | 0 ns or more | +0.038 ns | sign-off `slack` |
@@ -55,7 +59,7 @@ against 2.507. The stricter antenna probe passes on T24's GDS (highest
 | Static IR drop, virus frame | 1.0% | 0.415% (4.98 mV) | sign-off `ir` |
 | Power, virus frame | none | 133.0 mW | sign-off `power` |
 | Capacitance and slew | Liberty's and the SDC's | **570.6 fF** (limit 300) and **6.575 ns** (limit 2.507) on one net | sign-off `electrical` |
-| LVS, routing, antenna (router) | clean | clean | sign-off |
+| DRC (main rules, `--release`), LVS, routing, antenna (router) | clean | clean | sign-off |
 | Antenna, stricter probe | no gate at a limit | none; highest 99.2%, 66 shapes above 90% | `scripts/antenna_strict.sh` |
 
 The table below still gives the release sign-off of the earlier
@@ -141,9 +145,9 @@ Open:
   drives 570.6 fF (limit 300) and its net's pins see 6.575 ns of slew
   (limit 2.507) at the slow corner. The fix stage's electrical repair did
   not take that net; no ECO for it was run.
-* The top's DRC on T24 and a `--release` sign-off of T24 were not run
-  (see Results), nor the own checks of `make signoff` on T24 but the
-  stricter antenna probe.
+* No `--release` run of `lde_top_ir` on T24 and no run of the kit's extra
+  DRC rules at the top; of the own checks of `make signoff` only the
+  stricter antenna probe ran on T24.
 * `signoff/pending`: the top's shift setup of `scan_en` at the scan
   enables of the TAP's 90 flops on `tck` (-17.590 ns on T24 at the slow corner, -20.379 on T22, -19.955 in release 1.3). Its 20 ns budget
   counts from `clk`, and the requirements make `tck` asynchronous, so

@@ -416,6 +416,37 @@ proc repair_setup_round {round shortfall} {
   report_corners "Setup round $round and routed, extracted"
 }
 
+# Electrical gate
+# Nor does the stage pass on a pin over its maximum capacitance or slew in a
+# mode of eco_fix_gate_modes: each is timed at the slow corner alone, as
+# sign-off's electrical check does, on the stage's extraction, and a pin
+# within eco_fix_electrical_margin percent of its limit fails the stage
+# (flow/electrical_gate.tcl). T24's top passed this stage with two tie nets
+# and one scan hop over the limits, which sign-off's electrical check failed.
+proc electrical_gate {} {
+  global out eco_fix_gate_modes eco_fix_electrical_margin
+  set failed {}
+  foreach mode [dict keys $eco_fix_gate_modes] {
+    set ::env(CHECKPOINT) 5_4_fix
+    set ::env(MODE) $mode
+    set ::env(GATE_MARGIN) $eco_fix_electrical_margin
+    if {[catch {exec openroad -no_splash -exit flow/electrical_gate.tcl >@ stdout 2>@ stderr}]} {
+      set report $out/reports/electrical_gate_5_4_fix_$mode.txt
+      if {![file exists $report]} {
+        error "electrical gate for $mode wrote no report"
+      }
+      set file [open $report]
+      set text [read $file]
+      close $file
+      if {![regexp {Electrical gate \S+ \S+ slow: } $text]} {
+        error "electrical gate for $mode wrote no figures"
+      }
+      lappend failed $mode
+    }
+  }
+  return $failed
+}
+
 set shortfall [setup_gate]
 for {set round 1} {$shortfall < 0 && $round <= $eco_fix_setup_rounds} {incr round} {
   puts [format "ECO fix: setup gate short by %.3f ns, setup round %d" [expr {-$shortfall}] $round]
@@ -424,8 +455,16 @@ for {set round 1} {$shortfall < 0 && $round <= $eco_fix_setup_rounds} {incr roun
 }
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/reports/fix_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out/reports/fix_hold.txt
+set electrical_failed [electrical_gate]
+set failures {}
 if {$shortfall < 0} {
-  file rename -force $out/5_4_fix.odb $out/5_4_fix_failed.odb
-  error [format "setup gate failed by %.3f ns after %d setup rounds: see reports/gate_5_4_fix_*.txt" [expr {-$shortfall}] $eco_fix_setup_rounds]
+  lappend failures [format "setup gate failed by %.3f ns after %d setup rounds: see reports/gate_5_4_fix_*.txt" [expr {-$shortfall}] $eco_fix_setup_rounds]
 }
-puts "ECO fix: setup gate passed in every mode of [dict keys $eco_fix_gate_modes]"
+if {[llength $electrical_failed]} {
+  lappend failures "electrical gate failed in [join $electrical_failed {, }]: see reports/electrical_gate_5_4_fix_*.txt"
+}
+if {[llength $failures]} {
+  file rename -force $out/5_4_fix.odb $out/5_4_fix_failed.odb
+  error [join $failures "; "]
+}
+puts "ECO fix: setup and electrical gates passed in every mode of [dict keys $eco_fix_gate_modes]"

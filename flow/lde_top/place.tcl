@@ -1,5 +1,18 @@
 # lde_top: buffers placed after global placement, ahead of repair
 
+# Tie cells beside their loads
+# Synthesis drives every constant from one tie cell of each kind, which
+# global placement puts among its loads. Once the port buffers stand beside
+# their pins (move_port_buffers), a constant output's buffer can lie across
+# the die from its tie: in run T24 the buffers of line_data[14] and [15] at
+# the east pins were fed from tie cells 7 mm west (1.43 and 1.25 pF, 6.6 ns
+# of slew at sign-off), and no repair buffers a tie cell's net. Every load
+# of a tie cell gets a tie of its own beside it.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # Partition outputs that run far
 # The partition's view drives its outputs from the pin, but flat timing
 # found its real drivers over the slew limit on the read-back nets of

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# The electrical gate must fail on a layout whose long nets lost their
+# drivers' strength.
+# Usage: tests/electrical_gate/run.sh LEVEL CHECKPOINT_FOLDER WORK_FOLDER
+# Copies CHECKPOINT_FOLDER/5_4_fix.odb and its slow SPEF to WORK_FOLDER,
+# checks that the gate passes the copy in func, writes bad.odb with the
+# drivers of the five longest buffered nets at size 1 (weaken_nets.tcl),
+# and checks that the gate fails on it with its own error and names a
+# capacitance violation. Prints PASS or FAIL last.
+set -uo pipefail
+level=$1 from=$2 work=$3
+rm -rf "$work" && mkdir -p "$work/reports"
+cp "$from/5_4_fix.odb" "$from/5_4_fix_slow.spef" "$work/" || { echo "FAIL: no 5_4_fix in $from"; exit 1; }
+cp "$work/5_4_fix_slow.spef" "$work/bad_slow.spef"
+export LEVEL=$level OUT=$work THREADS=${THREADS:-2} MODE=func GATE_MARGIN=${GATE_MARGIN:-0}
+CHECKPOINT=5_4_fix openroad -no_splash -exit flow/electrical_gate.tcl > "$work/gate_good.log" 2>&1
+good=$?
+openroad -no_splash -exit tests/electrical_gate/weaken_nets.tcl > "$work/weaken.log" 2>&1 || { echo "FAIL: weaken_nets.tcl stopped"; exit 1; }
+grep -q "^bad input: " "$work/weaken.log" || { echo "FAIL: weaken_nets.tcl changed no cell"; exit 1; }
+CHECKPOINT=bad openroad -no_splash -exit flow/electrical_gate.tcl > "$work/gate_bad.log" 2>&1
+bad=$?
+grep "^Electrical gate" "$work/gate_good.log" "$work/gate_bad.log"
+if [[ $good == 0 && $bad != 0 ]] && grep -q "electrical limits in func" "$work/gate_bad.log" \
+   && grep -q "VIOLATED" "$work/reports/electrical_gate_bad_func.txt"; then
+  echo "PASS: the gate passed 5_4_fix and failed the copy with $(grep -c '^bad input: ' "$work/weaken.log") weakened drivers"
+else
+  echo "FAIL: gate status $good on 5_4_fix and $bad on the weakened copy"
+  exit 1
+fi

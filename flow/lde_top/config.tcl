@@ -80,6 +80,10 @@ set place_density 0.60
 # A partition output net longer than the reach gets a buffer beside its pin.
 set partition_output_reach 1000.0
 set partition_output_buffer sg13g2_buf_8
+# A net with loads on both sides of the partition row gets this buffer
+# beside its driver for the far side's loads, unless its driver is as strong
+# (flow/lde_top/place.tcl).
+set row_crossing_buffer sg13g2_buf_8
 # Reset trees: each net after a test-mode mux with its reset port, the
 # fanout limit of the kit's Liberty, and the buffers of the leaves, of the
 # inner levels and of the root

@@ -125,3 +125,80 @@ foreach {name port} $reset_nets {
   }
   build_reset_tree $name
 }
+
+# Nets across the partition row
+# The row of partitions leaves 24 um channels between them, so a net with
+# loads on both sides of the row runs about 1 mm through a channel, and
+# the placement estimate, a straight line, reads it at under half of its
+# routed load. In run T24 the scan hop from g_part[1].bist_addr[8], north
+# of the row, to u_line_buf.u_mbist_if.port_data's SCD, south of it, was
+# never repaired and drove 570.6 fF at sign-off against its flop's 300.
+# Each such net whose driver is weaker than the crossing buffer gets one
+# beside its driver, which takes every load on the far side of the row.
+# Clock nets get their tree later, and port nets keep their port buffer.
+# Global placement leaves cells over the partitions, which legalization
+# moves out to the nearer edge, so a pin within the row's span counts on
+# the side of the row's middle that it lies on (in T24's global placement
+# the SCD above sat 165 um inside partition 1).
+foreach name {row_xmin row_xmax row_ymin row_ymax} {
+  set $name {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} continue
+  set box [$inst getBBox]
+  foreach {name value} [list row_xmin [$box xMin] row_xmax [$box xMax] row_ymin [$box yMin] row_ymax [$box yMax]] {
+    if {[set $name] eq ""} {
+      set $name $value
+    } elseif {[string match *min $name]} {
+      set $name [expr {min([set $name], $value)}]
+    } else {
+      set $name [expr {max([set $name], $value)}]
+    }
+  }
+}
+proc row_side {pin} {
+  global row_xmin row_xmax row_ymin row_ymax
+  lassign [$pin getAvgXY] found x y
+  if {$x < $row_xmin || $x > $row_xmax} {
+    return ""
+  }
+  return [expr {$y > ($row_ymin + $row_ymax) / 2 ? "north" : "south"}]
+}
+if {![regexp {_(\d+)$} $row_crossing_buffer -> crossing_size]} {
+  error "row_crossing_buffer $row_crossing_buffer has no drive size"
+}
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {$master in $hard_blocks} continue
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size >= $crossing_size} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set near [row_side $driver]
+  if {$near eq ""} continue
+  set far [expr {$near eq "north" ? "south" : "north"}]
+  set far_pins {}
+  foreach pin [$net getITerms] {
+    if {$pin eq $driver || [[[$pin getInst] getMaster] getName] in $hard_blocks} continue
+    lassign [$pin getAvgXY] found x y
+    if {[row_side $pin] eq $far && abs($y - $driver_y) > ($row_ymax - $row_ymin) / 2} {
+      lappend far_pins $pin
+    }
+  }
+  if {![llength $far_pins]} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[sta::sta_to_db_pin $pin] in $far_pins} {
+      lappend loads $pin
+    }
+  }
+  incr crossings
+  set target [expr {[llength $loads] > 1 ? [list -net [get_nets [$net getName]]] : {}}]
+  insert_buffer -buffer_cell $row_crossing_buffer {*}$target -load_pins $loads \
+    -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+    -buffer_name row_crossing_$crossings -net_name row_crossing_net_$crossings
+  puts "Net [$net getName] ($master) crosses the partition row: [llength $loads] loads to the $far behind a buffer"
+}
+puts "Nets across the partition row: $crossings buffered beside their drivers"

@@ -515,6 +515,30 @@ in ``make signoff`` on the top's ``5_4_fix`` (``setup_gate_catches``). On
 the partition's ``5_4_fix`` of run R15 it failed the copy with 17
 weakened drivers at -2.306 ns (``runs/top_setup/setup_gate_catch_vote.txt``).
 
+Electrical gate of the top's fix stage
+--------------------------------------
+
+After the setup gate, the top's fix stage runs an electrical gate
+(``flow/electrical_gate.tcl``) in each mode of ``eco_fix_gate_modes``: a
+session with the slow corner alone, the mode's constraints and the stage's
+own extraction counts the pins over Liberty's maximum capacitance or
+maximum transition and reads the least slack of each kind as a share of
+its limit. A pin over its limit, or within ``eco_fix_electrical_margin``
+percent of it (1), fails the stage, which keeps the layout as
+``5_4_fix_failed.odb``. Each session writes
+``reports/electrical_gate_5_4_fix_MODE.txt`` with every pin over a limit,
+the worst pin of each kind and one line of figures. The gate judges the
+flow's extraction at one corner, not sign-off's at three; sign-off's
+``electrical`` check is the judge of the layout.
+
+``tests/electrical_gate/run.sh`` checks that the gate passes a fix-stage
+database in ``func`` and fails a copy in which the drivers of the five
+longest nets driven by a buffer or inverter of size 4 or more are swapped
+to size 1, whose limit is 300 fF (``tests/electrical_gate/weaken_nets.tcl``);
+the failure must come with the gate's own error and a pin marked
+VIOLATED. It runs in ``make signoff`` on the top's ``5_4_fix``
+(``electrical_gate_catches``).
+
 Checks of the antenna ECO
 -------------------------
 

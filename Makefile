@@ -207,7 +207,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(VOTE)/lib.stamp $(TOP)/eco.stamp
 
 # Last fixes to sign-off's functional constraints, on the ECO's extracted
 # parasitics
-$(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl flow/port_reference.tcl flow/setup_gate.tcl flow/electrical_gate.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(TOP)/fix.stamp: flow/extract.tcl flow/eco_fix.tcl flow/port_reference.tcl flow/setup_gate.tcl flow/electrical_gate.tcl flow/antenna_nets.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	@$(stamp)
 
 $(TOP)/5_4_fix.odb: $(TOP)/5_3_eco.odb $(VOTE)/lib.stamp $(TOP)/fix.stamp

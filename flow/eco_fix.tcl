@@ -260,6 +260,57 @@ foreach net [$block getNets] {
   puts "ECO fix: [$net getName] splits [llength $far] far pins to clk_split_$split_clocks at ($x, $y)"
 }
 
+# Clock nets below their layers
+# The top's clock balance at global route ends with the incremental router,
+# which routed the nets it changed without the clock's layers: in this
+# layout's global route clknet_0_u_tap_bridge.hold_clk took 108 um of
+# Metal3 guides there, where a fresh global route gives it Metal5, and the
+# detailed route followed them (96 um on Metal3). A non-leaf clock net with
+# more than clock_low_reach um of wire below the lowest of the level's
+# clock_routing_layers loses its wire and is routed again from the fresh
+# guides with the electrical repair's changes. The measure is
+# scripts/clock_layers.tcl's: wire segments, vias left out; a net is a
+# leaf when it clocks a register or a hardened block, unless that register
+# is a clock gate whose output is a clock net.
+set clock_low_reach 25.0
+set clock_low_nets [dict create]
+if {[info exists clock_routing_layers]} {
+  source flow/antenna_nets.tcl
+  set clock_lowest [layer_index [lindex $clock_routing_layers 0]]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set leaf 1
+        break
+      }
+      if {![$master isSequential]} continue
+      set leaf 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set leaf 0
+        }
+      }
+      if {$leaf} break
+    }
+    if {$leaf} continue
+    set below 0.0
+    foreach {layer length} [layer_lengths [net_shapes $net]] {
+      if {[layer_index $layer] < $clock_lowest} {
+        set below [expr {$below + $length}]
+      }
+    }
+    if {$below > $clock_low_reach} {
+      dict set clock_low_nets [$net getName] $net
+      puts [format "ECO fix: %s has %.1f um below %s, routed again" [$net getName] $below [lindex $clock_routing_layers 0]]
+    }
+  }
+}
+puts "ECO fix: [dict size $clock_low_nets] non-leaf clock nets with more than $clock_low_reach um below their layers"
+
 # Estimates take the extraction's corner factors, so that they compare with
 # the extracted nets around them.
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -328,7 +379,7 @@ fix_step electrical
 # Estimated, the long nets of the diodes and of the slew buffers came out up
 # to 0.13 ns slower than routed at the fast corner in T10, which hid hold
 # misses behind them.
-route_changes $before $diode_nets
+route_changes $before [dict merge $diode_nets $clock_low_nets]
 extract 5_4_fix
 read_parasitics 5_4_fix {}
 report_corners "Electrical fixes routed, extracted"

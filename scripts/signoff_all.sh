@@ -222,11 +222,11 @@ own_step measures_top env LEVEL=lde_top \
 
 # The top fix stage's setup gate fails on a copy of the stage's database
 # whose worst path has its drivers at their weakest size
-own_step setup_gate_catches tests/setup_gate/run.sh lde_top "$BUILD/lde_top" "$BUILD/own/setup_gate"
+own_step setup_gate_catches tests/setup_gate/run.sh lde_top "$BUILD/lde_top" "$BUILD/setup_gate_catch"
 result_line setup_gate_catches '^(PASS|FAIL)' "(lde_top/5_4_fix.odb)"
 # and its electrical gate on a copy whose longest buffered nets have their
 # drivers at size 1
-own_step electrical_gate_catches tests/electrical_gate/run.sh lde_top "$BUILD/lde_top" "$BUILD/own/electrical_gate"
+own_step electrical_gate_catches tests/electrical_gate/run.sh lde_top "$BUILD/lde_top" "$BUILD/electrical_gate_catch"
 result_line electrical_gate_catches '^(PASS|FAIL)' "(lde_top/5_4_fix.odb)"
 
 # Non-leaf clock nets on the specification's layers

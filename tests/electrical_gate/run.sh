@@ -2,6 +2,8 @@
 # The electrical gate must fail on a layout whose long nets lost their
 # drivers' strength.
 # Usage: tests/electrical_gate/run.sh LEVEL CHECKPOINT_FOLDER WORK_FOLDER
+# WORK_FOLDER sits beside the level's build folder (BUILD/NAME), since the
+# flow reads a hardened block's views from BUILD/BLOCK/abstract.
 # Copies CHECKPOINT_FOLDER/5_4_fix.odb and its slow SPEF to WORK_FOLDER,
 # checks that the gate passes the copy in func, writes bad.odb with the
 # drivers of the five longest buffered nets at size 1 (weaken_nets.tcl),

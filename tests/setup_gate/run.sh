@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The setup gate must fail on a layout whose worst path was weakened.
 # Usage: tests/setup_gate/run.sh LEVEL CHECKPOINT_FOLDER WORK_FOLDER
+# WORK_FOLDER sits beside the level's build folder (BUILD/NAME), since the
+# flow reads a hardened block's views from BUILD/BLOCK/abstract.
 # Copies CHECKPOINT_FOLDER/5_4_fix.odb and its slow SPEF to WORK_FOLDER,
 # checks that the gate passes the copy, writes bad.odb with the worst path's
 # drivers at their weakest size (weaken_path.tcl), and checks that the gate

@@ -22,82 +22,54 @@ history, and the run table (`runs/runs.rst`) lists every run.
 
 ## Results
 
-The top was laid out again from placement (runs T23 and T24, record
-`runs/top_setup.rst`, excerpts in `runs/top_setup/`), with port buffers
-beside their pins, setup repair by buffering in the fix stage and a setup
-gate that fails the stage on a miss in `func` or `mbist`. T23's ECO left
-three nets open through pin swaps; T24 is the top built again from its
-ECO on with that mended (at `c9b3223`), and it is the last finished top
-layout. The partition is R15 bit for bit and signed off again on this
-build (`lde_vote` and `lde_vote_ir` SIGNOFF PASS with `--release`, at
-`069f589`).
+The top is run T25 (record `runs/top_electrical.rst`, excerpts in
+`runs/top_electrical/`), built from synthesis at `2b97c07` in one build
+folder without `-o`, beside the partition, which is R15 bit for bit
+(`6_final.odb` `e692655a`, `8_ant.odb` `32ca7735`). Placement gives every
+load of a tie cell a tie of its own and buffers each net across the
+partition row beside its driver. The fix stage routes again the non-leaf
+clock nets with more than 25 um below Metal4, and ends with a setup gate
+and an electrical gate in `func` and `mbist`.
 
-T24's figures were recorded by sign-off runs of every check but `drc`
-with `--record` (`runs/top_setup/signoff_t24.txt`): sign-off refuses
-`--release --record` together, and a whole run without the release bars
-runs the kit's extra DRC rules, which take hours at the top. A whole
-`--release` run of `lde_top` on T24 then ended SIGNOFF FAIL, 28 passed,
-`drc` and `record` among them, and failed only `slack` (the listed shift
-rows, which a release does not excuse) and `electrical`
-(`runs/top_setup/release_t24.txt`); `lde_top_ir` had no `--release` run
-on T24. In those runs `slack` is open only on the listed
-shift rows: `func` and `mbist` meet setup at every corner (+0.107 ns at
-the slow corner, to `u_frame_ctrl`'s clock-gate enable, as the fix stage's
-gate read it), and the `line_ready` path with them. `electrical` fails on one net: the flop
-`g_part[1].bist_addr[8]` drives 570.6 fF against 300, and the pins on its
-net (`_26097_/A`, the diode `ANTENNA_77`) see up to 6.575 ns of slew
-against 2.507. The stricter antenna probe passes on T24's GDS (highest
-99.2%).
+Sign-off of this build, all with `--release` (`runs/top_electrical/release_t25.txt`):
 
-| Top T24 (`lde_top` and `lde_top_ir`, every check but `drc`) | Limit | Figure | Source |
+* `lde_vote` SIGNOFF PASS, 30 checks; `lde_vote_ir` SIGNOFF PASS, 31 checks.
+* `lde_top` and `lde_top_ir` SIGNOFF FAIL, 29 passed each, `electrical`
+  and `drc` (main rules) among them. The failures:
+  * `slack` fails only on the listed shift rows of `signoff/pending`
+    (-17.411 ns at the slow corner, 90 TAP endpoints).
+  * `record` fails on two figures that changed from T24's record:
+    `setup_slack_ns`, -17.411 against -17.59, and `excepted_endpoints`,
+    8742 against 8744. No `--record` run was made on T25.
+
+| Top T25 | Limit | Figure | Source |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | record runs: FAIL, 26 passed; failed `electrical`, `record` (the removed row); open `slack`. `lde_top --release`: FAIL, 28 passed (`drc`, `record` among them); failed `slack` (listed shift rows), `electrical` | `signoff` |
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | +0.107 ns (to `u_frame_ctrl`'s clock-gate enable); `line_ready` to `u_line_out`'s skid gate +1.877 ns at the typical corner | sign-off `slack` |
-| Setup, `shift` | 0 ns or more | **-17.590 ns** at the 90 TAP flops (`signoff/pending`) | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or more | +0.038 ns | sign-off `slack` |
-| Port skew, clock-pin slew | 500 ps, 150 ps | clk 0.092 ns, aclk 0.212 ns; 113 ps | sign-off `clocks` |
-| Static IR drop, virus frame | 1.0% | 0.415% (4.98 mV) | sign-off `ir` |
-| Power, virus frame | none | 133.0 mW | sign-off `power` |
-| Capacitance and slew | Liberty's and the SDC's | **570.6 fF** (limit 300) and **6.575 ns** (limit 2.507) on one net | sign-off `electrical` |
-| DRC (main rules, `--release`), LVS, routing, antenna (router) | clean | clean | sign-off |
-| Antenna, stricter probe | no gate at a limit | none; highest 99.2%, 66 shapes above 90% | `scripts/antenna_strict.sh` |
+| Capacitance and slew, every mode and corner | Liberty's and the SDC's | met | sign-off `electrical` |
+| Setup, `func` and `mbist` | 0 ns or more | met at every corner; the fix stage's gate read +0.155 ns at the slow corner | sign-off `slack`, `runs/top_electrical/fix_stage_t25.txt` |
+| Setup, `shift` | 0 ns or more | **-17.411 ns** at 90 TAP flops (`signoff/pending`) | sign-off `slack` |
+| Clock nets below their layers | at most 50 um below Metal4 | **4 nets**: `clk_trunk_2_net` 280 um, `clknet_0_u_tap_bridge.hold_clk` 96 um, `clk_trunk_root_net` 57 um, `clknet_2_2_0_u_conv.total_clk` 51 um | `scripts/clock_layers.tcl`, `runs/top_electrical/clock_layers_t25.txt` |
+| DRC (main rules), LVS, routing, IR, power, clocks, hold | sign-off | pass | sign-off |
 
-The table below still gives the release sign-off of the earlier
-build, R15 and T22 (run 7 at `647bf26`, record `runs/pin_diodes.rst`);
-its top column describes T22, not T24.
+Own checks on T25:
 
-| Target | Limit | R15 and T22 | Source |
-|---|---|---|---|
-| Sign-off with `--release` | SIGNOFF PASS | `lde_vote` (`6_final`) PASS, 29 checks; `lde_vote_ir` (`8_ant`, the hot-spot and antenna ECOs) PASS, 30; `lde_top` and `lde_top_ir` **FAIL**: 28 passed, `slack` failed on the `line_ready` miss and the listed shift miss below, `record` on the listed shift figure and on `excepted_endpoints` (8758 against 8754) | `signoff` |
-| Setup, slow corner, `func` and `mbist` | 0 ns or more | `lde_vote` +0.161 ns, `lde_vote_ir` +0.212 ns; top **-0.161 ns**, `line_ready` to `u_line_out`'s output clock gate | sign-off `slack` |
-| Setup, `shift` (scan at 20 MHz, 20 ns port budget) | 0 ns or more | partition +1.664 ns; top **-20.379 ns** at 90 TAP flops on `tck` (`signoff/pending`) | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or more | +0.044, +0.041 and +0.020 ns | sign-off `slack` |
-| Port registers near the mean clock arrival | 500 ps (3% with macros) | sign-off passes at both levels (port skew 0.240 and 0.421 ns); own measures pass at both levels | sign-off `clocks`, `scripts/level_measures.tcl` |
-| Clock-pin slew, typical corner | 150 ps | 61 ps (partition), 117 ps (top) | sign-off `clocks` |
-| Static IR drop, virus frame | 0.6% (`lde_vote`), 1.0% (`lde_top`) | 0.075% (0.897 mV), 0.412% (4.941 mV) | sign-off `ir` |
-| Power, virus frame | none | 26.5 mW a partition (8.7 mW clock); 132.9 mW in all (12.9 mW the top's clock) | sign-off `power` |
-| Capacitance and slew | Liberty's and the SDC's | met at both levels | sign-off `electrical` |
-| Antenna, kit's deck and router | clean | clean at both levels | sign-off |
-| Antenna, stricter probe (macro insides counted, a driver or diode credited from the metal that joins it) | no gate at a limit | no gate at a limit on the partition's `6_final` and `8_ant` (highest 98.9%, `fanout1017/A`; 40 shapes above 90%; highest bank pin 91.0%) and on the top's `7_ir` (highest 98.9%; 100 shapes above 90%) | `scripts/antenna_strict.sh` |
-| Clock nets below their layers | specification, Clock tree | partition passes; top **7 nets** over 50 um below Metal4 | `scripts/clock_layers.tcl` |
-| DRC and LVS of the kit's decks | clean | clean at both levels and both configurations | sign-off `drc`, `lvs` |
-| Lines and branches covered, mutants caught | 100%, 100%, bars | 100%, 100%; 100% and 93.3% of mutants, 90% and 95% of control mutants | sign-off |
-
-Own checks of run 7 on R15 and T22 (`runs/pin_diodes/summary.txt`; on
-T24 only the antenna probe ran): the stricter antenna probe at
-both levels and its catch (the partition's `6_final` with its diodes'
-diffusion removed fails, 134 gate shapes over a limit), the base layers
-and their catch, scan shift, netlist MBIST of all 17 macros through both
-ports, the four-state check, the MBIST fault runs, TopMetal2 spacing, the
-drop maps, the level measures at both levels and the partition's clock
-layers pass. Flat timing fails `func` and `mbist` on the top's
-`line_ready` path and `shift` on the 90 TAP endpoints; the top's clock
-layers fail as above.
+* The electrical gate's catch test passed on the top's `5_4_fix` and on
+  the partition's.
+* The clock layers fail as listed in the table.
+* The other own checks of `make signoff` were not run on T25.
 
 ## Closed and open
 
 Closed:
 
+* The top's capacitance and slew: placement gives every load of a tie
+  cell a tie of its own beside it (`repair_tie_fanout`), so that a port
+  buffer moved beside its pin is not fed across the die, and buffers every
+  net with loads on both sides of the partition row beside its driver
+  (`row_crossing_buffer`), scan hops included. The top's fix stage ends
+  with an electrical gate (`flow/electrical_gate.tcl`): a pin over its
+  maximum capacitance or slew, or within 1% of it, in `func` or `mbist`
+  at the slow corner fails the stage; `tests/electrical_gate/run.sh` shows
+  it failing a copy with five long nets' drivers at size 1.
 * The antenna fault inside bank 3's macro behind `A_BIST_ADDR[8]`
   (`net3814`, 258 on Metal3 against 200, on the partition built at
   `e31526c`): the partition's placement puts an `sg13g2_antennanp` in
@@ -141,35 +113,28 @@ Closed:
 
 Open:
 
-* The top's `electrical` check on T24: `g_part[1].bist_addr[8]`'s flop
-  drives 570.6 fF (limit 300) and its net's pins see 6.575 ns of slew
-  (limit 2.507) at the slow corner. The fix stage's electrical repair did
-  not take that net; no ECO for it was run.
-* No `--release` run of `lde_top_ir` on T24 and no run of the kit's extra
-  DRC rules at the top; of the own checks of `make signoff` only the
-  stricter antenna probe ran on T24.
+* The top's clock layers on T25: 4 non-leaf clock nets keep more than
+  50 um below Metal4, up to 280 um. T22 had 7 nets of 52 to 62 um.
+  The fix stage's new route of these nets did not bring them up, and
+  the cause inside the detailed router was not traced.
+  `clk_trunk_2_net` reaches ten antenna diodes that the ECO put on it.
+* The top's `record`: T25's shift figure and excepted endpoints differ
+  from T24's record, and no `--record` run was made on T25.
+* Own checks of `make signoff` other than the electrical gate's catch
+  test and the clock layers were not run on T25.
 * `signoff/pending`: the top's shift setup of `scan_en` at the scan
-  enables of the TAP's 90 flops on `tck` (-17.590 ns on T24 at the slow corner, -20.379 on T22, -19.955 in release 1.3). Its 20 ns budget
+  enables of the TAP's 90 flops on `tck` (-17.411 ns on T25 at the slow corner, -17.590 on T24, -20.379 on T22, -19.955 in release 1.3). Its 20 ns budget
   counts from `clk`, and the requirements make `tck` asynchronous, so
   these paths keep the specification's bound of one core period between
   the clocks (8.47 ns), which an input with a 20 ns budget cannot meet.
   Timed against `tck`'s edges in a trial on release 1.3, every one met but
   `tap_tdo`, a falling-edge flop, by -0.281 ns
   (`runs/release_1_3/scan_en_tck.txt`).
-* The top's `record`: T24's figures are in `runs/signoff.csv`, written by
-  the runs with `--record` of every check but `drc` (setup -17.590 ns, the
-  listed shift miss; hold +0.038 ns; 132.96 mW; 492,789 um2 of cells).
-  `record` failed in those runs only because the pending row on
-  `setup_slack_ns` then had nothing under it, and that row is gone. No
-  run of T24 has compared with the new figures yet, and they come from
-  no whole run.
-* The top's clock layers: on T22, 7 nets behind clock gates kept more
-  than 50 um below Metal4; the check was not run on T24.
 * `signoff/pending` keeps one 'tool:' row: the detailed router at eight
   threads routed the top's fix stage differently in one of four runs from
   one database (`runs/fix_repeat.rst`). Tried again on T22: one more run
   from T22's ECO database wrote T22's `5_4_fix.odb` bit for bit, which
-  does not show that it always repeats. Not tried on T24, whose fix stage
+  does not show that it always repeats. Not tried on T24 or T25, whose fix stage
   now routes every net globally again.
 * The partition's 1.3 clock tree is deferred. Its procedures
   (`trunk::build_branches` in `flow/clock_trunk.tcl`, `gates_to_registers`

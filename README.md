@@ -171,8 +171,8 @@ Weaknesses and items not checked:
   carries no power.
 * The partition is 80% over its cell estimate (`runs/synthesis_lanes.rst`).
 * Release 1.0's top does not rebuild from its commit (release record).
-* `.ci/run` passed in about 7 minutes on a clean clone of `b879836` with
-  an empty `HOME`; the commits after it change documents only.
+* `.ci/run` last passed on a clean clone of `b879836` with an empty
+  `HOME`. It was not run on the flow changes from `18d852b` on.
 
 ## Building and testing
 
